@@ -1,0 +1,442 @@
+=====================
+Karoo-FDE block plan
+=====================
+
+Karoo-FDE equalizes one spatial stream of a 60 GHz single-carrier receiver.
+It takes two 6-bit complex samples per cycle from the front end, transforms
+each 512-sample block to the frequency domain, multiplies every bin by its
+MMSE feedforward coefficient, transforms back, and hands the equalized blocks
+alternately to two decision-feedback engines. Each engine cancels eight
+postcursor taps and streams one soft symbol per cycle to the demapper.
+
+The block is one flat hardened level, ``karoo_fde``, built on ASAP7 at
+900 MHz (1.111 ns) with the approved cell list. The baseband top places two
+copies. This document is the specification. The ports, the register ring and
+the behaviour seen at them are in the interface specification
+(``doc/interface.rst``), and the findings of the plan's review are in
+``doc/design_review.rst``.
+
+Data flow
+=========
+
+Data moves west to east through one pipeline.
+
+.. code-block:: text
+
+   smp_* --> fde_input --> u_fft --> fde_coef_mult --> u_ifft --> fde_block_buffer --> u_dfe0 --> sym0_*
+                |                         ^                                        \-> u_dfe1 --> sym1_*
+                |                  fde_coef_load <-- coef_*                              ^
+                +-- block tags -----------------------------------------------------------+
+   ring_* <--> fde_ring (ring_clk) <==> configuration and status (clk)
+
+The forward transform, the coefficient multiply and the inverse transform
+advance together, and only when a sample pair enters the forward transform.
+We call such a cycle an *advance*. Gaps in ``smp_valid`` therefore stall the
+whole chain without breaking the block structure, and every unit of the chain
+has a fixed latency counted in advances. Each of these units is clocked
+through its own clock gate, enabled on the advance (and during reset, see
+`Resets`_), so in advance time it behaves exactly like a free-running
+pipeline.
+
+Units
+-----
+
+===================== ====================== =========================================================
+unit                  module (instance)      job
+===================== ====================== =========================================================
+input stage           ``fde_input``          registers samples, owns the framing, times out, flushes
+forward transform     ``fde_fft`` (u_fft)    512-point transform of each block, bins in pairs
+coefficient multiply  ``fde_coef_mult``      bins k and k+256 times their coefficients
+coefficient load      ``fde_coef_load``      the valid/ready port, coefficient RAM and feedback taps
+inverse transform     ``fde_fft`` (u_ifft)   512-point inverse transform, samples 2m and 2m+1
+block buffers         ``fde_block_buffer``   three rotating buffers, block tags, engine hand-off
+engines               ``fde_dfe_engine``     decisions and soft symbols, 448 a block
+register ring         ``fde_ring``           ring_clk chain, configuration and status crossings
+wrappers              ``fde_ram_2p``,        every macro, clock gate and synchronizer
+                      ``fde_ram_1p``,
+                      ``fde_clock_gate``,
+                      ``fde_sync``,
+                      ``fde_reset_sync``
+===================== ====================== =========================================================
+
+Word lengths and number formats
+===============================
+
+Every value is two's complement. A complex value is a pair (I, Q) of equal
+width, I in the low half of a packed word.
+
+================================ ======================== ==========================================
+quantity                         width                    scale
+================================ ======================== ==========================================
+input sample                     6 bits                   enters at the top of the transform word
+transform word ``WORD_BITS``     11 bits (10 allowed)     full scale is 2^(WORD_BITS-1)
+twiddle factor                   10 bits                  1.0 is 256
+feedforward coefficient          12 bits                  1.0 is 1024
+feedback tap                     12 bits                  1.0 is 1024
+slicer scale (per modulation)    8 bits, unsigned         in transform-word units
+engine sum                       16 bits                  transform-word units, never overflows
+soft symbol                      8 bits                   engine sum shifted right by WORD_BITS-8
+================================ ======================== ==========================================
+
+``WORD_BITS`` is planned at 11. The 32-slot register file is 46 bits wide and
+a word holds two complex samples (4 x ``WORD_BITS`` bits), so 11 is the
+largest length that the customer's macros allow, and 12 would need a 48-bit
+register file that the kit does not have. Trial synthesis sets it to 10 or 11
+(see `Size`_).
+
+Common operations
+-----------------
+
+These definitions are used throughout, in the RTL and in the reference model.
+
+* ``sat(v, n)`` clamps v to [-2^(n-1), 2^(n-1)-1].
+* A *halving* is an arithmetic shift right by one (floor). No rounding is
+  added, because the halving sits in the one-cycle feedback loops of the
+  short delay stages.
+* ``round(v, f)`` is ``floor((v + 2^(f-1)) / 2^f)``, that is round half up.
+* A butterfly of a and b gives a+b and a-b, computed exactly in
+  ``WORD_BITS``+1 bits, then halved if the stage's scaling bit is 1, then
+  saturated to ``WORD_BITS`` per component.
+* A twiddle multiply of x by w gives ``sat(round(x*w, 8), WORD_BITS)`` per
+  component, where x*w is the exact complex product. A twiddle of 1 (256, 0)
+  therefore passes x unchanged, and an implementation may bypass it.
+* The twiddle for exponent e of an N-point transform is
+  ``(floor(256 cos(2 pi e/N) + 0.5), floor(-256 sin(2 pi e/N) + 0.5))`` in the
+  forward transform, and its conjugate, ``(floor(256 cos(2 pi e/N) + 0.5),
+  floor(256 sin(2 pi e/N) + 0.5))``, in the inverse one.
+
+Input stage
+===========
+
+A pair (x[2m], x[2m+1]) enters the forward transform on every advance. The
+6-bit input v becomes ``v * 2^(WORD_BITS-6)``. The input stage counts 256
+pairs a block from a packet's first strobe and never realigns inside a
+packet. The front end places ``smp_block`` on guard chip 32, so a 512-sample
+window holds the last 32 chips of the block's guard, its 448 data symbols and
+the first 32 chips of the next guard. The window is then circular for channel
+spread of up to 32 chips on either side of the main path.
+
+A packet ends when the block whose strobe carried ``smp_last`` completes, or
+when no pair has arrived for 128 cycles while the packet is open (the
+*time-out*). The time-out runs from the packet's first strobe until the
+packet ends, so it also fires between two blocks. On a time-out inside a
+block the input stage completes the block with zero pairs, one a cycle. On a
+time-out at a block boundary no block is added. Either way the packet ends
+and the time-out flag is set.
+
+After a packet ends the input stage pushes three whole blocks of zero pairs
+(768 advances, one a cycle), the *flush*. Flush blocks carry an invalid tag
+and are never written to a block buffer. The flush brings the packet's last
+block out of the inverse transform for any pipeline depth under 256 advances
+and leaves every sequence counter at phase 0.
+
+Every 256th advance, counted from reset, starts a block, and the input stage
+pushes a *block tag* for it: whether the block is valid (a data block of a
+packet) or a flush block, whether it is the packet's first block, and its
+modulation. The block buffer pops the tag when the block's first sample
+leaves the inverse transform, so no unit needs to know the latency of
+another.
+
+Forward transform
+=================
+
+The forward transform is the 512-point DFT
+``X[k] = sum x[n] W512^(nk)``, with ``W_N = exp(-j 2 pi/N)``, computed as two
+lockstep 256-point transforms, of the even samples (path E) and of the odd
+samples (path O), and a radix-2 combine.
+
+Each path is a radix-2^2 single-path delay-feedback (SDF) pipeline of eight
+butterfly stages with feedback delays of 128, 64, 32, 16, 8, 4, 2 and 1. For
+a stage with delay D, the input stream is taken in groups of 2D values. The
+first D values of a group (a) go into the delay. While the next D values (b)
+arrive, the stage emits a+b and stores a-b, which it emits while the first
+half of the next group arrives. The output stream therefore holds, in place,
+the sums then the differences of each group, one group late.
+
+Within a block, stream position p (0 to 255, the position of a value within
+its block in the stream at that stage) decides the trivial and twiddle
+multiplies:
+
+* Stages 2, 4, 6 and 8 (delays 64, 16, 4 and 1) multiply their second-half
+  input b by -j in groups where the position bit above the group bit is 1
+  (bits 7 and 6 set for delay 64, bits 5 and 4 for 16, bits 3 and 2 for 4,
+  bits 1 and 0 for 1). The -j is folded into the butterfly, so the sum is
+  (aI + bQ, aQ - bI) and the difference (aI - bQ, aQ + bI), before halving
+  and saturation. No negation overflows.
+* After stages 2, 4 and 6 a twiddle multiply is applied to the stream. After
+  stage 2 the factor at position p is ``W256^(n*e)`` with ``n = p mod 64`` and
+  e taken from ``[0, 2, 1, 3][p >> 6]``. After stage 4 it is
+  ``W256^(4*n*e)`` with ``n = p mod 16`` and ``e = [0, 2, 1, 3][(p >> 4) mod 4]``.
+  After stage 6 it is ``W256^(16*n*e)`` with ``n = p mod 4`` and
+  ``e = [0, 2, 1, 3][(p >> 2) mod 4]``.
+
+Stage 1 to 8 each halve according to bits 0 to 7 of the forward scaling
+schedule ``fft_scale``. The output of each path at position p is bin
+``k = bitrev8(p)`` of its 256-point transform.
+
+The combine stage takes E[k] and O[k] together and gives
+``X[k] = E[k] + t`` and ``X[k+256] = E[k] - t`` with ``t`` the twiddle
+multiply of O[k] by ``W512^k``, as a butterfly halved by bit 8 of
+``fft_scale``. The forward transform therefore delivers the bin pair
+(X[k], X[k+256]) on every advance, k in bit-reversed order.
+
+Delays of 128, 64 and 32 live in the register files, one word holding the two
+paths' values of the same slot, so one read and one write per advance serve
+both paths. Delays of 16 and fewer are flip-flops. A register-file delay line
+is a circular buffer whose read address leads the write address by the
+loop's latency, so it never reads and writes one address on the same edge.
+
+Coefficient multiply
+====================
+
+Bins k and k+256 are multiplied by their feedforward coefficients C[k] and
+C[k+256], read from the coefficient RAM at address k:
+``Y[k] = sat(round(X[k]*C[k], 10), WORD_BITS)`` per component. The RAM is
+read in advance time, and it is written only by the coefficient load, which
+happens while the chain is idle (see the interface specification).
+
+Inverse transform
+=================
+
+The inverse transform computes ``x[n] = sum Y[k] W512^(-nk)`` with the mirror
+structure. A split stage first forms, for each bin pair,
+``E'[k] = Y[k] + Y[k+256]`` and ``D[k] = Y[k] - Y[k+256]`` as a butterfly
+halved by bit 0 of ``ifft_scale``, then ``O'[k]`` as the twiddle multiply of
+D[k] by the conjugate twiddle of exponent k (512 points). E' and O' then run
+through two lockstep 256-point decimation-in-time SDF pipelines that take
+bit-reversed input and give natural-order output, so the inverse transform
+delivers the sample pair (x[2m], x[2m+1]) on every advance, m from 0 to 255.
+
+The decimation-in-time pipeline is the forward path's flow graph transposed
+and conjugated. Its stages run in the reverse order, with delays 1, 2, 4, 8,
+16, 32, 64 and 128, halved by bits 1 to 8 of ``ifft_scale``. Each stage is
+the same in-place butterfly on groups of 2D values. Its trivial multiply is
+applied to the difference output instead of the second input: stages with
+delays 1, 4, 16 and 64 multiply the difference by +j where the position bits
+named above are set, folded as ``(bQ - aQ, aI - bI)`` before the halving and
+saturation. The conjugate twiddles
+are applied to the stream after the stages with delays 2, 8 and 32 (before
+the stages with delays 4, 16 and 64), at the same positions and exponents as
+in the forward path.
+
+Block buffers and lanes
+=======================
+
+Three single-port 256x64 buffers rotate. The inverse transform writes sample
+pair m of a valid block to word m of the next free buffer, and the block goes
+to engine ``n mod 2``, where n counts valid blocks since reset over all
+packets. The engine reads window positions 32 to 479 (words 16 to 239), one
+symbol a cycle, position 2w in the low half of word w. A buffer is written
+over at least 256 cycles and read over 448, so three buffers cover one
+writer and two readers with 64 cycles of margin. Each buffer is owned by
+exactly one agent at a time (the writer, engine 0 or engine 1), so its single
+port is never shared.
+
+Decision-feedback engines
+=========================
+
+Each engine decides the 448 data symbols of a block, one a cycle.
+
+Arithmetic
+----------
+
+Let y[t] be the equalized sample of data symbol t (window position 32+t),
+A the slicer scale of the block's modulation, B_i the feedback taps
+(i = 1 to 8) and g[c] (c = 56 to 63) the known guard chips, each
+``scale_bpsk * j^code``.
+
+For QPSK and 16QAM the engine works on the received signal. For pi/2-BPSK it
+works in a derotated frame: ``y'[t] = (-j)^(t mod 4) y[t]``, taps
+``B'_i = (-j)^(i mod 4) B_i`` and guard chips
+``g'[c] = (-j)^((c - 64) mod 4) g[c]``, all exact swaps and sign changes.
+The history h[m] is the decision of data symbol m for m >= 0, and guard chip
+64+m for m < 0. The engine sum is
+
+``z[t] = y[t] - sum over i = 1..8 of P_i(h[t-i])``
+
+where ``P_i(c) = round(B_i * c, 10)`` per component, from the exact complex
+product. Each product is rounded on its own, so the sum is the same however
+the engine orders it. z never exceeds 16 bits.
+
+The slicer decides each axis of z separately, with a tie going up:
+
+============= ==================================== ================================
+modulation    decision per axis                    points
+============= ==================================== ================================
+0 pi/2-BPSK   I: +A if zI >= 0, else -A. Q: 0      {-A, +A}
+1 QPSK        +A if z >= 0, else -A                {-A, +A} per axis
+2 16QAM       -3A below -2A, -A below 0,           {-3A, -A, +A, +3A} per axis
+              +A below 2A, +3A from 2A
+3             decided as 16QAM                     as 16QAM
+============= ==================================== ================================
+
+The soft symbol is ``sat(z >> (WORD_BITS-8), 8)`` per component, derotated for
+pi/2-BPSK.
+
+Loop structure
+--------------
+
+The decision for symbol t must pass through tap 1 into the decision for
+symbol t+1 within a cycle, and it also fans out to all eight taps. We close
+the loop by speculation. In the cycle before symbol t is decided, the engine
+forms the shared sum ``s[t] = y[t] - sum over i = 2..8 of P_i(h[t-i])`` once
+and compares it against per-block constants, the slicer thresholds plus
+``P_1(c)`` for each candidate c of the previous decision (2, 4 or 16
+candidates). In the decision cycle only a select by the registered previous
+decision remains. Taps 2 and 3 each consume a decision one cycle after it is
+made, as one product select and one add, and taps 4 to 8 sit in a pipelined
+sum. The constants, the candidate products of every tap and the guard's
+contribution to data symbols 0 to 7 are worked out in the engine's idle
+cycles before each block. The tap 1 term of data symbol 0 uses guard chip 63
+directly.
+
+Timing budget of the loop
+-------------------------
+
+The review measured the unstructured loop at about 905 ps at light load and
+1,230 ps with real fan-out and derate, against 1,076 ps (the period less the
+35 ps uncertainty). Structured as above, the candidate cycle holds a product
+select, one three-operand add and the comparisons, and the decision cycle a
+16-to-1 select per axis and the register fan-out. The decision register is
+duplicated for its consumers and kept through synthesis.
+
+Register ring and configuration
+===============================
+
+The ring runs on ``ring_clk`` and holds the configuration (scaling schedules,
+slicer scales and guard chips) and the status. Configuration reaches the
+core through a qualified crossing with a toggle request and an acknowledge,
+and the core takes it only while no packet is in flight. The full protocol,
+the register map and the resets are in the interface specification.
+
+Clocks and resets
+=================
+
+``clk`` drives everything but the ring. ``ring_clk`` drives the ring's chain
+and shadow registers and is asynchronous to ``clk``. In the ``shift`` mode
+both clocks run at 100 MHz and every scan flop takes its scan input. There is
+no clock divider, mux or generated clock.
+
+Clock gates are ``ICGx*`` cells of RVT or LVT behind ``fde_clock_gate``, with
+the test enable on ``scan_en``. Each transform, the coefficient multiply and
+each engine has one. The functional enable of every gate is ORed with the
+synchronized core reset, so a reset reaches the control state behind a closed
+gate.
+
+Resets
+------
+
+Each reset enters a two-flop synchronizer in its own domain that asserts
+asynchronously and releases synchronously (``DFFASRHQNx1``, RVT, kept out of
+the scan chains). Its output is a synchronous reset everywhere else, because
+ASAP7's scan flops have no asynchronous reset, and it also forces
+``coef_ready`` low at once. Datapath registers and macros are not reset, only
+control and valid state. Reset lengths and the behaviour of a reset of one
+domain alone are given in the interface specification.
+
+Memories
+========
+
+=================================== ========================= ===== =====================================
+use                                 macro                     count word
+=================================== ========================= ===== =====================================
+transform delay, 128 slots          ``fakeregfile_128x64``    2     two complex samples, 44 of 64 bits
+transform delay, 64 slots           ``fakeregfile_64x64``     2     as above
+transform delay, 32 slots           ``fakeregfile_32x46``     2     as above, 44 of 46 bits
+feedforward coefficients            ``fakeram_256x64``        1     C[k] and C[k+256], 48 of 64 bits
+block buffers                       ``fakeram_256x64``        3     two equalized samples, 44 of 64 bits
+=================================== ========================= ===== =====================================
+
+Every macro sits behind ``fde_ram_2p`` or ``fde_ram_1p``. Every macro input
+comes from a register and every read is registered next to the macro in the
+following cycle. The kit ships only a typical timing view of these macros, and
+its model of the register files has other ports, so the project keeps its own
+models of them (``rtl/macros``). Figures that rest on the typical view are
+estimates. The macros' read data holds until the next read.
+
+Size
+====
+
+The customer estimates about 50,000 placed cells. Our own estimate is 17,000
+cells a transform, 4,000 for the multiply, 6,800 an engine, 3,000 for the
+input, buffers, ring and control, and about 6,000 of hold buffers and clock
+tree, about 60,000 placed cells. Cells are counted at the first synthesis and
+the first placement, and ``WORD_BITS`` is then set to 10 or 11 to come
+nearest 50,000 placed cells. The counts and the choice are recorded in
+``runs/``.
+
+Floorplan
+=========
+
+The outline is a rectangle of about 1.6:1, long side west to east. At about
+60,000 placed cells the standard cells take about 8,600 um2, and the macros
+4,043 um2. At 53% utilization that gives a core of about 191 by 119 um. The
+outline is fixed at RTL freeze from the scan-inserted netlist.
+
+Every macro has its pins on its west edge in M4. In R0 or MY the pin edge
+stays upright, and each macro needs a channel of at least 8 um on its pin side
+for its registers and hold buffers. A row of the three register files of one
+transform is then 8.36 + 8.36 + 6.08 + 3 x 8 = 46.8 um long, and the row of
+block buffers 3 x (16.72 + 8) = 74.2 um.
+
+======================= ===============================================================
+region (x from west)    contents
+======================= ===============================================================
+0 to 60 um              input stage and forward transform, its register files on the
+                        north edge at x 2 to 49
+60 to 100 um            coefficient multiply and load, the coefficient RAM on the
+                        north edge under the ``coef_`` pins
+100 to 155 um           inverse transform, its register files on the north edge at
+                        x 105 to 152, the block buffers on the south edge at x 80 to 154
+155 to 191 um           engine 0 in the north half, engine 1 in the south half
+======================= ===============================================================
+
+The ``smp_`` pins are centered on the west edge, the ``coef_`` pins on the
+north edge above the coefficient RAM, ``sym0_`` on the north half and
+``sym1_`` on the south half of the east edge, and the clocks, resets, ring and
+scan pins on the south edge clear of the block buffers, the ``clk`` pin at
+about x 65.
+
+Power grid
+----------
+
+M1 and M2 rails, M5 straps that also cross the macros' M4 pins, and an M8 and
+M9 mesh whose M9 straps are the block's supply pins. Signals route on M2 to
+M7. The IR-drop limit is 3% a rail with 2 mW per ``fakeram_256x64`` and
+1.2 mW per register file, 15.2 mW of macros in all.
+
+Clock tree
+----------
+
+The clock enters on the south edge and is carried to the die center, where
+the tree starts, on M5 and above. The macros' clock pins hang on the register
+tree. Insertion delay must stay within 350 ps and skew within 80 ps, because
+the front end and the demapper share this clock without retiming. Registers
+on port paths sit on ungated leaves within 25 ps of the mean arrival.
+
+Timing budget
+=============
+
+================================= ==========================================================
+item                              budget
+================================= ==========================================================
+period                            1,111 ps, 35 ps setup and 8 ps hold uncertainty
+derates                           5% on cells and nets, 10% on the typical-only macros
+macro paths                       218 ps read, 50 ps setup and hold, so a read gets one
+                                  register next to the macro and each input about five
+                                  hold buffers
+port budgets                      smp_ 450 ps in, sym 500 ps out, coef_ 560 ps each way,
+                                  ring 4 ns each way, from the mean clock arrival
+insertion delay and skew          at most 350 ps and 80 ps
+SLVT                              at most 35% of cells, no SLVT flop, latch or clock gate
+throughput                        one block per 256 cycles
+================================= ==========================================================
+
+Approved cells
+==============
+
+The approved list is the installed ASAP7 library without the xp33 drive
+strengths, the full-adder, half-adder and majority cells, the AOI and OAI
+cells with a three-input group, and the SLVT flops, latches and clock gates.
+``scripts/approved_cells.tcl`` builds it from the kit's Liberty files, the
+flow's don't-use list comes from it, and the routed netlist is held to it.
