@@ -116,7 +116,9 @@ modulation.
 
 ``coef_ready`` is high while the core is out of reset and no block of a
 packet is between the input register and the last engine that uses the taps.
-A load therefore always lands between packets.
+A load therefore always lands between packets. ``coef_ready`` falls in the
+cycle after a strobe that starts a packet. A beat with ``coef_first`` taken in
+the same cycle as that strobe wins, and the strobe is dropped.
 
 The coefficient set is *valid* once all 260 beats of a load have been taken,
 and becomes invalid at a beat with ``coef_first`` and at a core reset.
@@ -158,7 +160,8 @@ and bit 0, which drives ``ring_out``, falls off. ``ring_out`` always shows
 bit 0. ``ring_update`` copies bits 57:0 into the shadow configuration.
 ``ring_capture`` loads the shadow configuration into bits 57:0 and the status
 into bits 63:58. When more than one of these is high in a cycle, capture wins
-over update, and update over shift.
+over update, and update over shift. An update that loses to a capture is
+ignored and does not set ``update_lost``.
 
 ======== ================= ========= ===================================================================
 bits     field             reset     meaning
@@ -189,7 +192,8 @@ acknowledge. While they differ and no packet is in flight (``coef_ready``
 would be high), the core takes the shadow configuration into its own copy,
 clears its sticky flags and sets its acknowledge equal to the request. The
 ring synchronizes the acknowledge back, and ``pending`` is high while the
-request and the acknowledge seen by the ring differ. While ``pending`` is
+request and the acknowledge seen by the ring differ, and during the three
+start-up cycles after a ring reset. While ``pending`` is
 high the ring ignores ``ring_update`` and sets ``update_lost``.
 
 * The end of a ring reset starts a transfer of the reset values. The ring
@@ -197,8 +201,9 @@ high the ring ignores ``ring_update`` and sets ``update_lost``.
   then sets the request to the complement of the acknowledge that it sees.
 * The end of a core reset requests a transfer. The core resets its
   acknowledge to 0 and holds a request line to the ring high until it has
-  taken a configuration. The ring answers that line, when no transfer is
-  pending, by toggling its request with the shadow unchanged.
+  taken a configuration. The ring answers that line, once it and no pending
+  transfer have been seen for two ``ring_clk`` cycles, by toggling its
+  request with the shadow unchanged.
 
 A transfer therefore ends with equal copies in both domains, whichever domain
 was reset alone.
@@ -232,8 +237,9 @@ registers and macro contents are not reset, so a block in flight at a core
 reset is lost, and a packet must start again after it.
 
 The first cycle after a reset ends already accepts a transfer. A coefficient
-beat may be taken in the first cycle after ``rst_n`` is released. The ring
-shifts and captures from the first ``ring_clk`` cycle after ``ring_rst_n`` is
-released, but ``pending`` stays high until the start-up transfer of the reset
+beat may be taken in the first ``clk`` cycle after the core reset
+synchronizer releases, that is two ``clk`` edges after ``rst_n`` rises. The
+ring shifts and captures from the first ``ring_clk`` cycle after its own
+synchronizer releases, but ``pending`` stays high until the start-up transfer of the reset
 values has completed, so an update in that window is lost and sets
 ``update_lost``.
