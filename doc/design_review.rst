@@ -89,3 +89,24 @@ R2-6  serious  A packet right after a core reset runs on     The input stage dro
                reset configuration and blocks the transfer   configuration has been taken after the reset
                that would correct it
 ===== ======== ============================================ ============================================ ==============================
+
+Found during design
+===================
+
+These came up while the units were written and checked, by reasoning rather
+than from a failing run.
+
+===== ======== ============================================ ============================================ ==============================
+id    severity failing case                                 fix                                          covered by
+===== ======== ============================================ ============================================ ==============================
+D-1   moderate A ring reset that lands while a transfer      The core takes the shadow only when two      no run: the bench's two-state
+               waits for a packet to end changes the shadow  successive samples, taken while the request  simulation cannot place an edge
+               under a held request, so the core can catch   is seen, agree                               inside the shadow's change
+               a mix of old and reset values
+D-2   moderate A coefficient beat and a packet strobe in the The strobe is judged against the port state  ``test=coef_port``
+               same cycle were resolved at the input         as it stood at the pins, and ``coef_ready``
+               register, a cycle after the pins, so a beat   falls in the cycle after a starting strobe
+               in the next cycle was taken and the packet
+               was lost
+===== ======== ============================================ ============================================ ==============================
+

@@ -139,11 +139,14 @@ module fde_dfe_engine
 
   // Decision register, one copy per consumer. Each holds {I code, Q code},
   // codes 0 to 3 for the levels -3, -1, +1, +3 (0, -1, +1, 0 in pi/2-BPSK),
-  // and returns to code 0, 0 between blocks.
-  (* keep *) logic [3:0] decision_loop;
-  (* keep *) logic [3:0] decision_tap2;
-  (* keep *) logic [3:0] decision_chain;
-  (* keep *) logic [3:0] decision_soft;
+  // and returns to code 0, 0 between blocks. Tap 2 gets its copies as one-hot
+  // slots, one set for each half of the comparators.
+  localparam int GROUPS = 2;
+
+  (* keep *) logic [3:0]                     decision_loop;
+  (* keep *) logic [3:0]                     decision_chain;
+  (* keep *) logic [3:0]                     decision_soft;
+  (* keep *) logic [GROUPS-1:0][1:0][15:0]   decision_tap2;
 
   // input sample, derotated for pi/2-BPSK
   logic [1:0]                           entry_index;
@@ -178,7 +181,7 @@ module fde_dfe_engine
   end
 
   // chain of taps 8 down to 3
-  logic [TAP_COUNT-3:0][1:0][SUM_BITS-1:0] chain;
+  logic [TAP_COUNT-3:1][1:0][SUM_BITS-1:0] chain;
   logic [TAP_COUNT-3:0][1:0][SUM_BITS-1:0] chain_operand;
   logic [1:0][3:0]                         chain_slot;
 
@@ -198,48 +201,66 @@ module fde_dfe_engine
                              + SUM_BITS'(!history_valid && preroll_carry[TAP_COUNT-3][0]);
     chain[TAP_COUNT-3][1] <= SUM_BITS'(entry_q) + chain_operand[TAP_COUNT-3][1]
                              + SUM_BITS'(!history_valid && preroll_carry[TAP_COUNT-3][1]);
-    for (int n = 0; n < TAP_COUNT - 3; n++) begin
+    for (int n = 1; n < TAP_COUNT - 3; n++) begin
       for (int c = 0; c < 2; c++) begin
         chain[n][c] <= chain[n + 1][c] + chain_operand[n][c] + SUM_BITS'(!history_valid && preroll_carry[n][c]);
       end
     end
   end
 
+  // tap 3, one copy for each comparator half
+  (* keep *) logic [GROUPS-1:0][1:0][SUM_BITS-1:0] chain_last;
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_chain_last
+    (* keep *) always_ff @(posedge engine_clk) begin
+      for (int c = 0; c < 2; c++) begin
+        chain_last[g][c] <= chain[1][c] + chain_operand[0][c] + SUM_BITS'(!history_valid && preroll_carry[0][c]);
+      end
+    end
+  end
+
   // candidate cycle: add tap 2, compare against every candidate's thresholds
-  logic [1:0][3:0]          tap2_slot;
-  logic [1:0][SUM_BITS-1:0] shared_sum;
-  logic [1:0][15:0][1:0]    candidate_code;
-  logic [1:0][SUM_BITS-1:0] shared_sum_held;
+  logic [GROUPS-1:0][1:0][SUM_BITS-1:0] shared_sum;
+  logic [1:0][15:0][1:0]                candidate_code;
+  logic [1:0][SUM_BITS-1:0]             shared_sum_held;
 
-  assign tap2_slot[0] = decision_tap2;
-  assign tap2_slot[1] = {decision_tap2[1:0], ~decision_tap2[3:2]};
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    for (genvar c = 0; c < 2; c++) begin : g_axis
+      logic [ENTRY_BITS-1:0] tap2_entry;
 
-  for (genvar c = 0; c < 2; c++) begin : g_axis
-    assign shared_sum[c] = chain[0][c] + SUM_BITS'($signed(tap_table[0][tap2_slot[c]]));
-
-    for (genvar m = 0; m < 16; m++) begin : g_candidate
-      logic [2:0]          at_least;
-      logic [SUM_BITS-1:0] margin [3];
-
-      for (genvar k = 0; k < 3; k++) begin : g_threshold
-        assign margin[k] = shared_sum[c] + SUM_BITS'($signed(threshold[k][m]));
-        assign at_least[k] = !margin[k][SUM_BITS-1];
+      always_comb begin
+        tap2_entry = '0;
+        for (int m = 0; m < 16; m++) begin
+          tap2_entry = tap2_entry | (tap_table[0][m] & {ENTRY_BITS{decision_tap2[g][c][m]}});
+        end
       end
 
-      always_ff @(posedge engine_clk) begin
-        if (c == 1 && bpsk) begin
-          candidate_code[c][m] <= 2'd0;
-        end else if (qam) begin
-          candidate_code[c][m] <= {at_least[1], at_least[1] ? at_least[2] : at_least[0]};
-        end else begin
-          candidate_code[c][m] <= {at_least[1], !at_least[1]};
+      assign shared_sum[g][c] = chain_last[g][c] + SUM_BITS'($signed(tap2_entry));
+
+      for (genvar m = g * 16 / GROUPS; m < (g + 1) * 16 / GROUPS; m++) begin : g_candidate
+        logic [2:0]          at_least;
+        logic [SUM_BITS-1:0] margin [3];
+
+        for (genvar k = 0; k < 3; k++) begin : g_threshold
+          assign margin[k] = shared_sum[g][c] + SUM_BITS'($signed(threshold[k][m]));
+          assign at_least[k] = !margin[k][SUM_BITS-1];
+        end
+
+        always_ff @(posedge engine_clk) begin
+          if (c == 1 && bpsk) begin
+            candidate_code[c][m] <= 2'd0;
+          end else if (qam) begin
+            candidate_code[c][m] <= {at_least[1], at_least[1] ? at_least[2] : at_least[0]};
+          end else begin
+            candidate_code[c][m] <= {at_least[1], !at_least[1]};
+          end
         end
       end
     end
   end
 
   always_ff @(posedge engine_clk) begin
-    shared_sum_held <= shared_sum;
+    shared_sum_held <= shared_sum[0];
   end
 
   // decision cycle
@@ -247,11 +268,25 @@ module fde_dfe_engine
 
   assign decision_next = decide ? {candidate_code[0][decision_loop], candidate_code[1][{decision_loop[1:0], ~decision_loop[3:2]}]} : 4'd0;
 
-  always_ff @(posedge engine_clk) begin
+  (* keep *) always_ff @(posedge engine_clk) begin
     decision_loop <= decision_next;
-    decision_tap2 <= decision_next;
+  end
+
+  (* keep *) always_ff @(posedge engine_clk) begin
     decision_chain <= decision_next;
+  end
+
+  (* keep *) always_ff @(posedge engine_clk) begin
     decision_soft <= decision_next;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : g_decision_tap2
+    (* keep *) always_ff @(posedge engine_clk) begin
+      for (int m = 0; m < 16; m++) begin
+        decision_tap2[g][0][m] <= decision_next == 4'(m);
+        decision_tap2[g][1][m] <= {decision_next[1:0], ~decision_next[3:2]} == 4'(m);
+      end
+    end
   end
 
   // soft symbol: the sum less tap 1 at the previous decision

@@ -135,8 +135,33 @@ module fde_ring
   );
 
   // The shadow holds still while the request differs from the acknowledge,
-  // so it is sampled here without a synchronizer.
-  assign take = (request_seen != acknowledge) & ~busy;
+  // except when a ring reset lands on a waiting transfer. We therefore take
+  // a sample only when two successive samples agree, so a copy caught while
+  // the shadow changes is never committed.
+  logic [CONFIG_BITS-1:0] shadow_early;
+  logic [CONFIG_BITS-1:0] shadow_late;
+
+  logic       requested;
+  logic [1:0] samples;
+
+  assign requested = request_seen != acknowledge;
+
+  always_ff @(posedge clk) begin
+    if (requested) begin
+      shadow_early <= shadow;
+      shadow_late <= shadow_early;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst | ~requested) begin
+      samples <= 2'd0;
+    end else if (samples != 2'd2) begin
+      samples <= samples + 2'd1;
+    end
+  end
+
+  assign take = requested & ~busy & (samples == 2'd2) & (shadow_early == shadow_late);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -148,7 +173,7 @@ module fde_ring
       acknowledge <= request_seen;
       config_loaded <= 1'b1;
       flags <= {flag_dropped, flag_partial, flag_timeout, flag_misaligned};
-      {guard, scale_qam16, scale_qpsk, scale_bpsk, ifft_scale, fft_scale} <= shadow;
+      {guard, scale_qam16, scale_qpsk, scale_bpsk, ifft_scale, fft_scale} <= shadow_early;
     end else begin
       flags <= flags | {flag_dropped, flag_partial, flag_timeout, flag_misaligned};
     end
