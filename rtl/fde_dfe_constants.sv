@@ -1,15 +1,14 @@
 // Per-block constants of a decision-feedback engine, worked out in the
 // engine's setup steps. One time-shared multiplier forms A*B and S*B for every
 // tap, four adder lanes round the candidate products of each tap into its
-// table (tap 1 three times, once per slicer threshold), and a small
-// accumulator folds the guard terms of taps 1 and 2 into tap 3's first two
-// operands. Table slot {x, y} holds -round(lx*U - ly*V) for the levels lx, ly
+// table (tap 1 three times, once per slicer threshold), and two small sums
+// fold the guard terms of taps 1 and 2 into tap 3's first two operands. Table slot {x, y} holds -round(lx*U - ly*V) for the levels lx, ly
 // of codes x and y, so the I part of a candidate (a, b) is slot {a, b} and
 // its Q part slot {b, ~a}.
 module fde_dfe_constants
   import fde_pkg::*;
 #(
-  parameter int DECISION_STEP = 47,
+  parameter int DECISION_STEP = 48,
   localparam int ENTRY_BITS = TAP_BITS + 1
 ) (
   input  logic                                           clk,
@@ -187,6 +186,10 @@ module fde_dfe_constants
     level_t                      weight_q;
     logic signed [LANE_BITS-1:0] term_i;
     logic signed [LANE_BITS-1:0] term_q;
+    logic signed [LANE_BITS-1:0] held_i;
+    logic signed [LANE_BITS-1:0] held_q;
+    logic signed [LANE_BITS-1:0] held_offset;
+    logic [1:0]                  held_carry;
     logic signed [LANE_BITS-1:0] lane_sum;
 
     assign level_x = level(generate_row, bpsk);
@@ -237,20 +240,32 @@ module fde_dfe_constants
       end
     end
 
-    // negation of a term is its complement plus one
-    assign lane_sum = term_i + term_q + lane_offset + LANE_BITS'(weight_i[2]) + LANE_BITS'(weight_q[2]);
+    // terms one step, sum the next; a negated term is its complement plus one
+    always_ff @(posedge clk) begin
+      held_i <= term_i;
+      held_q <= term_q;
+      held_offset <= lane_offset;
+      held_carry <= {weight_q[2], weight_i[2]};
+    end
+
+    assign lane_sum = held_i + held_q + held_offset + LANE_BITS'(held_carry[0]) + LANE_BITS'(held_carry[1]);
     assign lane_entry[l] = ENTRY_BITS'(lane_sum >>> 10);
   end
 
-  // The lanes shift their rows into one chain of table rows, so the row made
+  // The lanes shift their rows into one chain of table rows, so the row begun
   // at generation step g ends in row g: taps 8 down to 2, then tap 1 for the
   // thresholds 0, -2A and +2A.
   localparam int ROWS = TABLE_STEPS + THRESHOLD_STEPS;
 
   logic [ROWS-1:0][LANES-1:0][ENTRY_BITS-1:0] row;
+  logic                                       row_shift;
 
   always_ff @(posedge clk) begin
-    if (table_live || threshold_live) begin
+    row_shift <= table_live || threshold_live;
+  end
+
+  always_ff @(posedge clk) begin
+    if (row_shift) begin
       row <= {lane_entry, row[ROWS-1:1]};
     end
   end
@@ -272,13 +287,13 @@ module fde_dfe_constants
   // Both sums take each guard part as the multiplier delivers it, and the
   // slot-0 rows of tap 2 and tap 1 in the step after the lanes make them,
   // when no guard product arrives.
-  localparam int TAP2_ROW_STEP = GENERATE_START + TABLE_STEPS - 3;
-  localparam int THRESHOLD_ROW_STEP = GENERATE_START + TABLE_STEPS + 1;
+  localparam int TAP2_ROW_STEP = GENERATE_START + TABLE_STEPS - 2;
+  localparam int THRESHOLD_ROW_STEP = GENERATE_START + TABLE_STEPS + 2;
 
   logic [1:0][1:0][SUM_BITS-1:0] fold;
   logic [1:0][1:0][SUM_BITS-1:0] fold_term;
   logic [1:0][1:0]               fold_carry;
-  logic [1:0]                    fold_load;
+  logic                          fold_load;
 
   for (genvar x = 0; x < 2; x++) begin : g_fold
     for (genvar c = 0; c < 2; c++) begin : g_part
@@ -310,13 +325,12 @@ module fde_dfe_constants
     end
   end
 
-  assign fold_load[0] = step == 9'(GENERATE_START);
-  assign fold_load[1] = step == 9'(GENERATE_START);
+  assign fold_load = step == 9'(GENERATE_START);
 
   always_ff @(posedge clk) begin
     for (int x = 0; x < 2; x++) begin
       for (int c = 0; c < 2; c++) begin
-        fold[x][c] <= (fold_load[x] ? '0 : fold[x][c]) + fold_term[x][c] + SUM_BITS'(fold_carry[x][c]);
+        fold[x][c] <= (fold_load ? '0 : fold[x][c]) + fold_term[x][c] + SUM_BITS'(fold_carry[x][c]);
       end
     end
   end

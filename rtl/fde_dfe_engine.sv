@@ -37,9 +37,9 @@ module fde_dfe_engine
   localparam int ENTRY_BITS = TAP_BITS + 1;
   localparam int INPUT_BITS_ROTATED = WORD_BITS + 1;
 
-  // Steps from the block take. The constants are complete at step 46, so
-  // symbol 0 is decided at step 47 and enters the chain eight steps earlier.
-  localparam int DECISION_STEP = 47;
+  // Steps from the block take. The constants are complete at step 47, so
+  // symbol 0 is decided at step 48 and enters the chain eight steps earlier.
+  localparam int DECISION_STEP = 48;
   localparam int ENTRY_STEP = DECISION_STEP - 8;
   localparam int FIRST_READ_STEP = ENTRY_STEP - BUFFER_READ_LATENCY;
   localparam int LAST_READ_STEP = FIRST_READ_STEP + DATA_SYMBOLS - 2;
