@@ -2,9 +2,11 @@
 // engine's setup steps. One time-shared multiplier forms A*B and S*B for every
 // tap, four adder lanes round the candidate products of each tap into its
 // table (tap 1 three times, once per slicer threshold), and two small sums
-// fold the guard terms of taps 1 and 2 into tap 3's first two operands. Table slot {x, y} holds -round(lx*U - ly*V) for the levels lx, ly
-// of codes x and y, so the I part of a candidate (a, b) is slot {a, b} and
-// its Q part slot {b, ~a}.
+// fold the guard terms of taps 1 and 2 into tap 3's first two operands.
+// Table slot {x, y} holds -round(lx*U - ly*V) for the levels lx, ly of codes
+// x and y, so the I part of a candidate (a, b) is slot {a, b} and its Q part
+// slot {b, ~a}. All but the pre-roll selects run on the setup clock, which
+// stops once the last table row is in.
 module fde_dfe_constants
   import fde_pkg::*;
 #(
@@ -12,6 +14,7 @@ module fde_dfe_constants
   localparam int ENTRY_BITS = TAP_BITS + 1
 ) (
   input  logic                                           clk,
+  input  logic                                           setup_clk,
   input  logic [8:0]                                     step,
   input  logic                                           bpsk,
   input  logic [SCALE_BITS-1:0]                          table_scale,
@@ -77,7 +80,7 @@ module fde_dfe_constants
   logic [SCALE_BITS-1:0]      issue_scale;
   logic signed [TAP_BITS-1:0] issue_operand;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     issue_scale <= step[1] ? guard_scale : table_scale;
     issue_operand <= taps[(2 * int'(issue_tap) + int'(step[0])) * TAP_BITS +: TAP_BITS];
   end
@@ -86,13 +89,13 @@ module fde_dfe_constants
   logic signed [TRIPLE_BITS-1:0]  triple;
 
   fde_dfe_multiplier u_multiplier (
-    .clk(clk),
+    .clk(setup_clk),
     .scale(issue_scale),
     .tap(issue_operand),
     .product(product)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     triple <= TRIPLE_BITS'(product) + (TRIPLE_BITS'(product) <<< 1);
   end
 
@@ -103,36 +106,30 @@ module fde_dfe_constants
 
   assign guard_sum = (PRODUCT_BITS + 1)'(511) - (PRODUCT_BITS + 1)'(product);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     if (product_live && product_step[1]) begin
       guard_value[product_tap][product_step[0]] <= GUARD_BITS'(guard_sum >>> 10);
       guard_half[product_tap][product_step[0]] <= product[9:0] == 10'd512;
     end
   end
 
-  // lane operands, held for the four steps of one tap
-  logic signed [PRODUCT_BITS-1:0] staged_i;
-  logic signed [TRIPLE_BITS-1:0]  staged_i3;
-  logic signed [PRODUCT_BITS-1:0] staged_q;
+  // Lane operands, held for the four steps of one tap. A tap's A*BI and
+  // A*BQ leave the multiplier in its first two product steps, so in the
+  // third they sit two and one stages back in these delays.
+  logic [1:0][PRODUCT_BITS-1:0]   product_delay;
+  logic signed [TRIPLE_BITS-1:0]  triple_delay;
   logic signed [PRODUCT_BITS-1:0] operand_i;
   logic signed [TRIPLE_BITS-1:0]  operand_i3;
   logic signed [PRODUCT_BITS-1:0] operand_q;
   logic signed [TRIPLE_BITS-1:0]  operand_q3;
 
-  always_ff @(posedge clk) begin
-    if (product_live && !product_step[1] && !product_step[0]) begin
-      staged_i <= product;
-    end
-    if (product_live && !product_step[1] && product_step[0]) begin
-      staged_q <= product;
-    end
-    if (triple_live && !triple_step[1] && !triple_step[0]) begin
-      staged_i3 <= triple;
-    end
+  always_ff @(posedge setup_clk) begin
+    product_delay <= {product_delay[0], product};
+    triple_delay <= triple;
     if (triple_live && !triple_step[1] && triple_step[0]) begin
-      operand_i <= staged_i;
-      operand_i3 <= staged_i3;
-      operand_q <= staged_q;
+      operand_i <= product_delay[1];
+      operand_i3 <= triple_delay;
+      operand_q <= product_delay[0];
       operand_q3 <= triple;
     end
   end
@@ -241,7 +238,7 @@ module fde_dfe_constants
     end
 
     // terms one step, sum the next; a negated term is its complement plus one
-    always_ff @(posedge clk) begin
+    always_ff @(posedge setup_clk) begin
       held_i <= term_i;
       held_q <= term_q;
       held_offset <= lane_offset;
@@ -254,20 +251,16 @@ module fde_dfe_constants
 
   // The lanes shift their rows into one chain of table rows, so the row begun
   // at generation step g ends in row g: taps 8 down to 2, then tap 1 for the
-  // thresholds 0, -2A and +2A.
+  // thresholds 0, -2A and +2A. The chain shifts on every setup clock edge.
+  // The rows shifted in before the first generation step fall out at the far
+  // end, and the setup clock stops once the last row is in, which holds the
+  // table without an enable.
   localparam int ROWS = TABLE_STEPS + THRESHOLD_STEPS;
 
   logic [ROWS-1:0][LANES-1:0][ENTRY_BITS-1:0] row;
-  logic                                       row_shift;
 
-  always_ff @(posedge clk) begin
-    row_shift <= table_live || threshold_live;
-  end
-
-  always_ff @(posedge clk) begin
-    if (row_shift) begin
-      row <= {lane_entry, row[ROWS-1:1]};
-    end
+  always_ff @(posedge setup_clk) begin
+    row <= {lane_entry, row[ROWS-1:1]};
   end
 
   for (genvar n = 0; n < TAP_COUNT - 1; n++) begin : g_tap_table
@@ -327,7 +320,7 @@ module fde_dfe_constants
 
   assign fold_load = step == 9'(GENERATE_START);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setup_clk) begin
     for (int x = 0; x < 2; x++) begin
       for (int c = 0; c < 2; c++) begin
         fold[x][c] <= (fold_load ? '0 : fold[x][c]) + fold_term[x][c] + SUM_BITS'(fold_carry[x][c]);

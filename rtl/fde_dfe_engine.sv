@@ -46,14 +46,28 @@ module fde_dfe_engine
   localparam int LAST_DECISION_STEP = DECISION_STEP + DATA_SYMBOLS - 1;
   localparam int DONE_STEP = ENTRY_STEP + DATA_SYMBOLS;
 
+  // The last table row shifts in at the end of this step.
+  localparam int SETUP_LAST_STEP = DECISION_STEP - 2;
+
   logic engine_clk;
+  logic setup_clk;
   logic active;
+  logic setup;
 
   fde_clock_gate u_clock_gate (
     .clk(clk),
     .enable(active | block_ready | rst),
     .test_enable(scan_en),
     .gated_clk(engine_clk)
+  );
+
+  // The constants' registers change only in the setup steps, so they run on
+  // their own clock and need no hold multiplexers.
+  fde_clock_gate u_setup_clock_gate (
+    .clk(clk),
+    .enable(setup | rst),
+    .test_enable(scan_en),
+    .gated_clk(setup_clk)
   );
 
   // block control
@@ -73,6 +87,7 @@ module fde_dfe_engine
   always_ff @(posedge engine_clk) begin
     if (rst) begin
       active <= 1'b0;
+      setup <= 1'b0;
       block_take <= 1'b0;
       step <= '0;
       read_enable <= 1'b0;
@@ -81,6 +96,7 @@ module fde_dfe_engine
       decide <= 1'b0;
     end else if (!active) begin
       active <= block_ready;
+      setup <= block_ready;
       block_take <= block_ready;
       step <= '0;
       history_valid <= 1'b0;
@@ -90,6 +106,9 @@ module fde_dfe_engine
       step <= next_step;
       read_enable <= next_step >= 9'(FIRST_READ_STEP) && next_step <= 9'(LAST_READ_STEP) && !read_offset[0];
       block_done <= next_step == 9'(DONE_STEP);
+      if (step == 9'(SETUP_LAST_STEP)) begin
+        setup <= 1'b0;
+      end
       if (step == 9'(DECISION_STEP)) begin
         history_valid <= 1'b1;
       end
@@ -125,6 +144,7 @@ module fde_dfe_engine
     .DECISION_STEP(DECISION_STEP)
   ) u_constants (
     .clk(engine_clk),
+    .setup_clk(setup_clk),
     .step(step),
     .bpsk(bpsk),
     .table_scale(bpsk ? scale_bpsk : qam ? scale_qam16 : scale_qpsk),
@@ -318,19 +338,22 @@ module fde_dfe_engine
   always_ff @(posedge clk) begin
     if (rst) begin
       sym_valid <= 1'b0;
+      sym_first <= 1'b0;
+      sym_last <= 1'b0;
+      sym_packet <= 1'b0;
+      sym_mod <= '0;
+      sym_i <= '0;
+      sym_q <= '0;
     end else begin
       sym_valid <= decide;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (decide) begin
-      sym_first <= step == 9'(DECISION_STEP);
-      sym_last <= step == 9'(LAST_DECISION_STEP);
-      sym_packet <= packet && step == 9'(DECISION_STEP);
-      sym_mod <= mode;
-      sym_i <= soft_symbol[0];
-      sym_q <= soft_symbol[1];
+      if (decide) begin
+        sym_first <= step == 9'(DECISION_STEP);
+        sym_last <= step == 9'(LAST_DECISION_STEP);
+        sym_packet <= packet && step == 9'(DECISION_STEP);
+        sym_mod <= mode;
+        sym_i <= soft_symbol[0];
+        sym_q <= soft_symbol[1];
+      end
     end
   end
 

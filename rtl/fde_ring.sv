@@ -95,10 +95,13 @@ module fde_ring
     end
   end
 
-  // The request holds through a ring reset, and three cycles after it we
-  // restart the transfer against a settled acknowledge.
+  // Three cycles after a ring reset we restart the transfer against a
+  // settled acknowledge. A transfer that the reset cut short is never
+  // completed with a mix, because the core takes only agreeing samples.
   always_ff @(posedge ring_clk) begin
-    if (!ring_rst) begin
+    if (ring_rst) begin
+      request <= 1'b0;
+    end else begin
       if (startup == 2'd1) begin
         request <= ~acknowledge_seen;
       end else if ((update & ~pending) | answer) begin
