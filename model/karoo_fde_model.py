@@ -4,7 +4,7 @@ from dataclasses import dataclass, field
 
 import numpy as np
 
-WORD_BITS = 11
+WORD_BITS = 10
 INPUT_BITS = 6
 SOFT_BITS = 8
 SUM_BITS = 16

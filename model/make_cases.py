@@ -26,8 +26,8 @@ WINDOW_OFFSET = 32
 INPUT_RMS = 7.0
 CHIP_RATE_SHARE = 1.76 / 1.8
 
-# equalized amplitude of a unit symbol, in transform-word units
-GAIN = 192
+# equalized amplitude of a unit symbol, 3/16 of full scale (96 at 10 bits)
+GAIN = 3 << (model.WORD_BITS - 5)
 COEF_PEAK = 1900
 
 
@@ -325,8 +325,10 @@ def case_bpsk_guard():
 
 
 def case_dispersive():
-    case = Case("dispersive", 108, DISPERSIVE_CHANNEL, snr_db=32.0,
-                forward_order=(0, 1, 2, 3, 4, 5, 6, 7, 8))
+    # five forward halvings and late inverse ones, because at 10 bits the truncation noise of
+    # six early halvings takes most of this channel's decision margin
+    case = Case("dispersive", 108, DISPERSIVE_CHANNEL, snr_db=32.0, forward_halvings=5,
+                forward_order=(0, 1, 2, 3, 4, 5, 6, 7, 8), inverse_order=(8, 6, 4, 2, 0, 7, 5, 3, 1))
     case.stimulus.send(case.packet([2, 1, 2, 0, 3, 2]))
     return case
 

@@ -13,6 +13,7 @@ import karoo_fde_model as model  # noqa: E402
 import make_cases  # noqa: E402
 
 SHIFT = model.WORD_BITS - model.INPUT_BITS
+FULL_SCALE = 1 << (model.WORD_BITS - 1)
 
 
 def random_block(seed, rms=8.0):
@@ -33,7 +34,7 @@ def test_forward_matches_numpy():
 def test_inverse_matches_numpy():
     rng = np.random.default_rng(11)
     for _ in range(8):
-        y = rng.integers(-600, 600, (2, 512))
+        y = rng.integers(-600, 600, (2, 512)) * FULL_SCALE // 1024
         samples = model.inverse_transform((y[0], y[1]), 0x1FF)
         reference = np.fft.ifft(y[0] + 1j * y[1])
         assert np.abs(samples[0] - reference.real).max() < 4
@@ -42,13 +43,14 @@ def test_inverse_matches_numpy():
 
 def test_round_trip():
     # floor halvings bias every bin alike, which lands on window position 0
+    # their error is a count of word LSBs, so the bound does not shrink with the word
     errors = []
     for seed in range(16):
         x = random_block(seed)
         samples = model.inverse_transform(model.forward_transform(x, 0x155), 0xAA)
         for c in (0, 1):
             error = samples[c] - x[c]
-            assert np.abs(error).max() < 1 << SHIFT
+            assert np.abs(error).max() < 32
             errors.append(error[1:])
     assert np.sqrt(np.mean(np.concatenate(errors) ** 2)) < 4
 

@@ -2,7 +2,7 @@
 package fde_pkg;
 
   // transform word, per component; 10 or 11 with the 46-bit register file
-  localparam int WORD_BITS = 11;
+  localparam int WORD_BITS = 10;
   localparam int SAMPLE_BITS = 2 * WORD_BITS;
   localparam int PAIR_BITS = 2 * SAMPLE_BITS;
 
