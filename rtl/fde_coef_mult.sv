@@ -1,6 +1,6 @@
 // Coefficient multiply. Each advance brings bins k and k+256, and we read
 // C[k] and C[k+256] from the coefficient RAM at address k, the bit-reversed
-// stream position. The bins wait three advances for the read, then three
+// stream position. The bins wait four advances for the read, then three
 // pipeline stages form Y = sat(round(X*C, 10), WORD_BITS) per component,
 // one for the products by coefficient half, one for their sum and one for
 // the saturation.
@@ -28,7 +28,7 @@ module fde_coef_mult
   localparam int FULL_BITS = WORD_BITS + COEF_BITS + 1;
   localparam int FRACTION = 10;
   localparam int SCALED_BITS = FULL_BITS - FRACTION;
-  localparam int READ_ADVANCES = 3;
+  localparam int READ_ADVANCES = 4;
   localparam int LATENCY = READ_ADVANCES + 3;
   localparam logic signed [FULL_BITS-1:0] ROUND = FULL_BITS'(1) <<< (FRACTION - 1);
 
@@ -88,6 +88,7 @@ module fde_coef_mult
   assign out_first = first_delay[LATENCY-1];
 
   // coefficient RAM
+  logic [2*COEF_WORD-1:0] coef_read;
   logic [2*COEF_WORD-1:0] coef;
   logic [63-2*COEF_WORD:0] coef_unused;
 
@@ -97,8 +98,14 @@ module fde_coef_mult
     .write(ram_write),
     .address(ram_write ? ram_address : read_address),
     .write_data({(64 - 2 * COEF_WORD)'(0), ram_data}),
-    .read_data({coef_unused, coef})
+    .read_data({coef_unused, coef_read})
   );
+
+  // The read register sits by the macro, so we take the coefficients again
+  // next to the multipliers before the first product stage.
+  always_ff @(posedge stream_clk) begin
+    coef <= coef_read;
+  end
 
   // Bins wait for their coefficients, and meanwhile we form 3X, so that the
   // first multiply stage only selects 0, X, 2X or 3X for each coefficient
