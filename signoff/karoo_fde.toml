@@ -37,3 +37,25 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added by the flow after synthesis; the RTL holds only the scan ports"
+
+# The specification gives the clock and reset pins no driver, and the scan
+# ports and the shift mode no budgets. These entries add them at the same
+# strength as the functional ports.
+[[timing.port]]
+name = ["clk", "ring_clk", "rst_n", "ring_rst_n", "scan_en"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["smp_*", "coef_*", "sym*", "ring_in", "ring_out", "ring_shift", "ring_update", "ring_capture"]
+modes = ["shift"]
+input_ns = [0.0, 0.45]
+output_ns = [0.0, 0.45]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10

@@ -1,0 +1,100 @@
+# Macro placement from the data flow
+#
+# Every macro sits flush with the north or south core edge, with its pin edge
+# upright (R0 or MY) and an 8 um channel on the pin side for its registers
+# and hold buffers. Positions count from the core's west edge and are the
+# plan's, for its core of 191 um, stretched to the core's width.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {[$core xMin] / double($dbu)}]
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_top [expr {[$core yMax] / double($dbu)}]
+set stretch [expr {[$core dx] / double($dbu) / 191.0}]
+set channel 8.0
+
+# Instances of one macro under a unit, in name order
+proc find_macro {pattern master} {
+    set names {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+            lappend names [$inst getName]
+        }
+    }
+    return [lsort -dictionary $names]
+}
+
+proc macro_width {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    return [expr {[[$inst getMaster] getWidth] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+proc macro_height {name} {
+    set inst [[ord::get_db_block] findInst $name]
+    return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# A row of macros along one core edge, from x (core coordinates) eastwards.
+# R0 puts the pins and the channel west of each macro, MY east of it.
+proc place_row {names x edge orientation} {
+    global channel core_left core_bottom core_top
+    foreach name $names {
+        if {$orientation eq "R0"} {
+            set x [expr {$x + $channel}]
+        }
+        set y [expr {$edge eq "north" ? $core_top - [macro_height $name] : $core_bottom}]
+        place_macro -macro_name $name -location [list [expr {$core_left + $x}] $y] -orientation $orientation -exact
+        [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
+        puts [format "Macro %-40s %-20s x %7.2f  %s edge  %s" $name \
+            [[[[ord::get_db_block] findInst $name] getMaster] getName] $x $edge $orientation]
+        set x [expr {$x + [macro_width $name]}]
+        if {$orientation eq "MY"} {
+            set x [expr {$x + $channel}]
+        }
+    }
+    return $x
+}
+
+proc require {names count what} {
+    if {[llength $names] != $count} {
+        error "expected $count $what, found [llength $names]: $names"
+    }
+    return $names
+}
+
+# forward transform: delays 128, 64 and 32 from west to east, on the north
+# edge at x 2 to 49, pins west towards the preceding stage
+set forward {}
+foreach master {fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46} {
+    lappend forward {*}[require [find_macro u_fft.* $master] 1 "$master in u_fft"]
+}
+place_row $forward [expr {2.0 * $stretch}] north R0
+
+# coefficient RAM on the north edge under the coef_ pins, read by the
+# multiply from the west
+set coefficients [require [find_macro u_coef_mult.* fakeram_256x64] 1 "coefficient RAM"]
+place_row $coefficients [expr {62.0 * $stretch}] north R0
+
+# inverse transform: delays 32, 64 and 128 from west to east, on the north
+# edge at x 105 to 152
+set inverse {}
+foreach master {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
+    lappend inverse {*}[require [find_macro u_ifft.* $master] 1 "$master in u_ifft"]
+}
+place_row $inverse [expr {105.0 * $stretch}] north R0
+
+# block buffers on the south edge at x 80 to 154, pins east towards the engines
+set buffers [require [find_macro u_block_buffer.* fakeram_256x64] 3 "block buffers"]
+place_row $buffers [expr {80.0 * $stretch}] south MY
+
+set placed 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        if {![$inst isPlaced]} {
+            error "macro [$inst getName] has no place in the floorplan"
+        }
+        incr placed
+    }
+}
+puts "Macros placed: $placed"

@@ -1,0 +1,2 @@
+# Buffers that placement added join the supply nets
+global_connect

@@ -1,0 +1,376 @@
+# Floorplan and scan targets on the placed database and the flow's settings
+#
+# Runs in the flow's environment (make check-floorplan), on 3_place.odb or
+# on the database named by CHECK_ODB.
+
+set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
+read_db $odb_file
+set block [ord::get_db_block]
+set tech [[ord::get_db] getTech]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+set target_utilization 53.0
+set utilization_tolerance 7.0
+set target_aspect 1.6
+set aspect_tolerance 0.1
+set channel 8.0
+set slvt_limit 35.0
+
+set problems 0
+proc fail {message} {
+    global problems
+    incr problems
+    puts "FAIL  $message"
+}
+proc ok {message} {
+    puts "ok    $message"
+}
+proc um {value} {
+    global dbu
+    return [expr {$value / $dbu}]
+}
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_right [um [$core xMax]]
+set core_bottom [um [$core yMin]]
+set core_top [um [$core yMax]]
+set core_width [expr {$core_right - $core_left}]
+set core_height [expr {$core_top - $core_bottom}]
+set die [$block getDieArea]
+set die_left [um [$die xMin]]
+set die_right [um [$die xMax]]
+set die_bottom [um [$die yMin]]
+set die_top [um [$die yMax]]
+set middle [expr {($die_bottom + $die_top) / 2.0}]
+
+# outline
+set aspect [expr {$core_width / $core_height}]
+set message [format "core %.2f x %.2f um, aspect %.3f (target %.1f, long side west to east)" $core_width $core_height $aspect $target_aspect]
+if {abs($aspect - $target_aspect) > $aspect_tolerance} { fail $message } else { ok $message }
+
+# utilization: cells and taps without fill or decap, plus macros, over the core
+set cell_area 0.0
+set macro_area 0.0
+set cells 0
+set slvt 0
+set macros {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        lappend macros $inst
+        continue
+    }
+    if {[$master getType] eq "CORE_SPACER" || [regexp {^(FILLER|DECAP)} [$master getName]]} continue
+    set cell_area [expr {$cell_area + $area}]
+    if {[$master getType] eq "CORE_WELLTAP"} continue
+    incr cells
+    if {[string match *_ASAP7_75t_SL [$master getName]]} { incr slvt }
+}
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set message [format "utilization %.1f%% (cells and taps %.0f um2, %d macros %.0f um2, core %.0f um2; target %.0f%% at freeze)" \
+    $utilization $cell_area [llength $macros] $macro_area [expr {$core_width * $core_height}] $target_utilization]
+if {abs($utilization - $target_utilization) > $utilization_tolerance} {
+    fail $message
+} elseif {abs($utilization - $target_utilization) > 3.0} {
+    puts "flag  $message"
+} else {
+    ok $message
+}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+set message [format "SLVT %.1f%% of %d cells (at most %.0f%%)" $share $cells $slvt_limit]
+if {$share > $slvt_limit} { fail $message } else { ok $message }
+
+# macros: orientation, core edge, pin side, channel
+proc inst_box {inst} {
+    set box [$inst getBBox]
+    return [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+}
+
+# x of a macro pin's shape centre, and whether the master's pins are on its
+# west edge before orientation
+proc pin_x {iterm} {
+    set box [$iterm getBBox]
+    return [expr {[um [$box xMin]] / 2.0 + [um [$box xMax]] / 2.0}]
+}
+
+proc pin_edge {inst} {
+    lassign [inst_box $inst] left bottom right top
+    set sum 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set sum [expr {$sum + [pin_x $iterm]}]
+        incr count
+    }
+    set mean [expr {$sum / $count}]
+    return [expr {$mean < ($left + $right) / 2.0 ? "west" : "east"}]
+}
+
+# Half-perimeter length of the macro's signal nets, and the same with the
+# macro mirrored about its vertical axis. Clock and other wide nets would
+# only blur the comparison.
+proc macro_wires {inst} {
+    lassign [inst_box $inst] left bottom right top
+    set direct 0.0
+    set mirrored 0.0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net getITermCount] > 32} continue
+        set xs {}
+        set ys {}
+        foreach other [$net getITerms] {
+            if {[$other getInst] eq $inst} continue
+            lassign [[$other getInst] getLocation] x y
+            lappend xs [um $x]
+            lappend ys [um $y]
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [um [$box xMin]]
+            lappend ys [um [$box yMin]]
+        }
+        if {![llength $xs]} continue
+        set box [$iterm getBBox]
+        set x [pin_x $iterm]
+        set y [um [$box yMin]]
+        set flipped [expr {$left + $right - $x}]
+        set low_y [tcl::mathfunc::min $y {*}$ys]
+        set high_y [tcl::mathfunc::max $y {*}$ys]
+        set direct [expr {$direct + [tcl::mathfunc::max $x {*}$xs] - [tcl::mathfunc::min $x {*}$xs] + $high_y - $low_y}]
+        set mirrored [expr {$mirrored + [tcl::mathfunc::max $flipped {*}$xs] - [tcl::mathfunc::min $flipped {*}$xs] + $high_y - $low_y}]
+    }
+    return [list $direct $mirrored]
+}
+
+proc overlaps {a b} {
+    lassign $a al ab ar at
+    lassign $b bl bb br bt
+    return [expr {$al < $br - 1e-3 && $bl < $ar - 1e-3 && $ab < $bt - 1e-3 && $bb < $at - 1e-3}]
+}
+
+set south_macros {}
+foreach inst $macros {
+    set name [$inst getName]
+    set box [inst_box $inst]
+    lassign $box left bottom right top
+    set orientation [$inst getOrient]
+    set problems_before $problems
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        fail "$name is not fixed ([$inst getPlacementStatus])"
+    }
+    if {$orientation ni {R0 MY}} {
+        fail "$name in $orientation, not R0 or MY"
+    }
+    if {abs($top - $core_top) < 0.01} {
+        set edge north
+    } elseif {abs($bottom - $core_bottom) < 0.01} {
+        set edge south
+        lappend south_macros $box
+    } else {
+        set edge none
+        fail [format "%s is not flush with the north or south core edge (y %.3f to %.3f)" $name $bottom $top]
+    }
+    set side [pin_edge $inst]
+    set strip [expr {$side eq "west" ? [list [expr {$left - $channel}] $bottom $left $top] : [list $right $bottom [expr {$right + $channel}] $top]}]
+    if {[lindex $strip 0] < $core_left - 1e-3 || [lindex $strip 2] > $core_right + 1e-3} {
+        fail "$name: the channel on its $side pin edge leaves the core"
+    }
+    foreach other $macros {
+        if {$other ne $inst && [overlaps $strip [inst_box $other]]} {
+            fail "$name: [$other getName] lies in the ${channel} um channel on its $side pin edge"
+        }
+        if {$other ne $inst && [overlaps $box [inst_box $other]]} {
+            fail "$name overlaps [$other getName]"
+        }
+    }
+    lassign [macro_wires $inst] direct mirrored
+    if {$mirrored < 0.95 * $direct} {
+        fail [format "%s: pins face away from its logic (nets %.0f um, mirrored %.0f um)" $name $direct $mirrored]
+    }
+    if {$problems == $problems_before} {
+        ok [format "%-40s %-18s %s x %6.2f to %6.2f, %s edge, pins %s, nets %.0f um (mirrored %.0f)" \
+            $name [[$inst getMaster] getName] $orientation [expr {$left - $core_left}] [expr {$right - $core_left}] \
+            $edge $side $direct $mirrored]
+    }
+}
+
+# keep-out: no standard cell inside a macro's halo
+lassign $::env(MACRO_PLACE_HALO) halo_x halo_y
+set intruders 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [inst_box $inst]
+    foreach macro $macros {
+        lassign [inst_box $macro] left bottom right top
+        if {[overlaps $box [list [expr {$left - $halo_x}] [expr {$bottom - $halo_y}] [expr {$right + $halo_x}] [expr {$top + $halo_y}]]]} {
+            incr intruders
+            break
+        }
+    }
+}
+if {$intruders} { fail "$intruders cells inside a macro halo of $halo_x x $halo_y um" } else { ok "no cell inside a macro halo of $halo_x x $halo_y um" }
+
+# legal placement and supply pins
+if {[catch {check_placement -verbose} message]} { fail "placement: $message" } else { ok "placement is legal" }
+set open_supply 0
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} { incr open_supply }
+    }
+}
+if {$open_supply} { fail "$open_supply supply pins off VDD and VSS" } else { ok "every supply pin on VDD or VSS" }
+
+# pins: side by prefix
+proc pin_side {bterm} {
+    global die_left die_right die_bottom die_top
+    set box [$bterm getBBox]
+    if {abs([um [$box xMin]] - $die_left) < 0.01} { return west }
+    if {abs([um [$box xMax]] - $die_right) < 0.01} { return east }
+    if {abs([um [$box yMin]] - $die_bottom) < 0.01} { return south }
+    if {abs([um [$box yMax]] - $die_top) < 0.01} { return north }
+    return none
+}
+
+set coefficient_ram {}
+foreach inst $macros {
+    if {[string match u_coef_mult.* [$inst getName]]} { set coefficient_ram [inst_box $inst] }
+}
+set min_layer [[$tech findLayer $::env(MIN_ROUTING_LAYER)] getRoutingLevel]
+set max_layer [[$tech findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+set rules {
+    smp_*   west  {abs($y - $middle) < 0.2 * ($die_top - $die_bottom)}      "centered on the west edge"
+    coef_*  north {$x > [lindex $coefficient_ram 0] - $channel - 1 && $x < [lindex $coefficient_ram 2] + 1} "above the coefficient RAM"
+    sym0_*  east  {$y > $middle}                                             "north half of the east edge"
+    sym1_*  east  {$y < $middle}                                             "south half of the east edge"
+    clk     south {abs($x - $core_left - 65.0 * $core_width / 191.0) < 3.0} "south edge at the plan's x 65"
+    rst_n   south {![under_buffers $x]}                                      "south edge clear of the block buffers"
+    ring_*  south {![under_buffers $x]}                                      "south edge clear of the block buffers"
+    scan_*  south {![under_buffers $x]}                                      "south edge clear of the block buffers"
+}
+proc under_buffers {x} {
+    global south_macros
+    foreach box $south_macros {
+        if {$x > [lindex $box 0] && $x < [lindex $box 2]} { return 1 }
+    }
+    return 0
+}
+set checked {}
+foreach {pattern side condition description} $rules {
+    set count 0
+    set wrong {}
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {![string match $pattern $name] || [dict exists $checked $name]} continue
+        dict set checked $name 1
+        incr count
+        set box [$bterm getBBox]
+        set x [expr {[um [$box xMin]] / 2.0 + [um [$box xMax]] / 2.0}]
+        set y [expr {[um [$box yMin]] / 2.0 + [um [$box yMax]] / 2.0}]
+        set level 0
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] { set level [[$shape getTechLayer] getRoutingLevel] }
+        }
+        if {[pin_side $bterm] ne $side || ![expr $condition] || $level < $min_layer || $level > $max_layer} {
+            lappend wrong [format "%s (%s, x %.2f, y %.2f)" $name [pin_side $bterm] $x $y]
+        }
+    }
+    if {!$count} {
+        fail "no port matches $pattern"
+    } elseif {[llength $wrong]} {
+        fail "[llength $wrong] of $count $pattern pins not $description: [lrange $wrong 0 4]"
+    } else {
+        ok "$count $pattern pins $description"
+    }
+}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && ![dict exists $checked [$bterm getName]]} {
+        fail "port [$bterm getName] has no side in the plan"
+    }
+}
+
+# routing layers: signals on M2 to M7, supply on M1, M2, M5, M8 and M9
+set message "signal layers $::env(MIN_ROUTING_LAYER) to $::env(MAX_ROUTING_LAYER), clock from $::env(MIN_CLK_ROUTING_LAYER)"
+if {$::env(MIN_ROUTING_LAYER) ne "M2" || $::env(MAX_ROUTING_LAYER) ne "M7" ||
+    [[$tech findLayer $::env(MIN_CLK_ROUTING_LAYER)] getRoutingLevel] < $min_layer} {
+    fail $message
+} else {
+    ok $message
+}
+set wires_out 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach shape [$wire getShapes] {
+        if {[$shape isVia]} continue
+        set level [[$shape getTechLayer] getRoutingLevel]
+        if {$level < $min_layer || $level > $max_layer} { incr wires_out }
+    }
+}
+if {$wires_out} { fail "$wires_out signal wire segments outside the routing layers" } else { ok "no signal wire outside the routing layers" }
+foreach supply {VDD VSS} {
+    set net [$block findNet $supply]
+    if {$net eq "NULL"} {
+        fail "no $supply net"
+        continue
+    }
+    # Via stacks leave small pads on the layers between the straps
+    set layers {}
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || ([um [$shape getDX]] < 2.0 && [um [$shape getDY]] < 2.0)} continue
+            dict set layers [[$shape getTechLayer] getName] 1
+        }
+    }
+    set layers [lsort [dict keys $layers]]
+    set pin_layers {}
+    foreach bterm [$net getBTerms] {
+        foreach pin [$bterm getBPins] {
+            foreach shape [$pin getBoxes] { dict set pin_layers [[$shape getTechLayer] getName] 1 }
+        }
+    }
+    set message "$supply straps on $layers, pins on [dict keys $pin_layers]"
+    if {$layers ne {M1 M2 M5 M8 M9} || [dict keys $pin_layers] ne {M9}} { fail $message } else { ok $message }
+}
+
+# scan: every flop a scan flop but the reset synchronizers, none in SLVT
+set scan_flops 0
+set open_enable 0
+set open_input 0
+set plain {}
+set slvt_state {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential]} continue
+    set cell [$master getName]
+    if {[string match *_ASAP7_75t_SL $cell]} { lappend slvt_state "[$inst getName] ($cell)" }
+    if {[string match SDFH* $cell]} {
+        incr scan_flops
+        if {[[$inst findITerm SE] getNet] eq "NULL"} { incr open_enable }
+        if {[[$inst findITerm SI] getNet] eq "NULL"} { incr open_input }
+    } elseif {[regexp {^(DFF|SDFL|DHL|DLL)} $cell]} {
+        lappend plain "[$inst getName] ($cell)"
+    }
+}
+if {[llength $slvt_state]} { fail "[llength $slvt_state] SLVT flops, latches or clock gates: [lrange $slvt_state 0 4]" } else { ok "no SLVT flop, latch or clock gate" }
+set synchronizers [lsearch -all -inline $plain {* (DFFASRHQNx1_ASAP7_75t_R)}]
+set others [lsearch -all -inline -not $plain {* (DFFASRHQNx1_ASAP7_75t_R)}]
+if {[llength $others] || [llength $synchronizers] > 4} {
+    fail "flops outside the chains: [lrange $plain 0 5]"
+} else {
+    ok "$scan_flops scan flops, [llength $synchronizers] reset synchronizer flops out of the chains"
+}
+if {$open_enable} { fail "$open_enable scan flops with SE open" } else { ok "SE of every scan flop on scan_en" }
+puts "note  $open_input of $scan_flops scan inputs open (chains are stitched after placement)"
+
+if {$problems} {
+    puts "FAIL: $problems problems in $odb_file"
+    exit 1
+}
+puts "PASS: floorplan and scan targets hold in $odb_file"
