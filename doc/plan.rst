@@ -69,7 +69,7 @@ width, I in the low half of a packed word.
 quantity                         width                    scale
 ================================ ======================== ==========================================
 input sample                     6 bits                   enters at the top of the transform word
-transform word ``WORD_BITS``     11 bits (10 allowed)     full scale is 2^(WORD_BITS-1)
+transform word ``WORD_BITS``     10 bits (11 allowed)     full scale is 2^(WORD_BITS-1)
 twiddle factor                   10 bits                  1.0 is 256
 feedforward coefficient          12 bits                  1.0 is 1024
 feedback tap                     12 bits                  1.0 is 1024
@@ -78,11 +78,13 @@ engine sum                       16 bits                  transform-word units, 
 soft symbol                      8 bits                   engine sum shifted right by WORD_BITS-8
 ================================ ======================== ==========================================
 
-``WORD_BITS`` is planned at 11. The 32-slot register file is 46 bits wide and
-a word holds two complex samples (4 x ``WORD_BITS`` bits), so 11 is the
-largest length that the customer's macros allow, and 12 would need a 48-bit
-register file that the kit does not have. Trial synthesis sets it to 10 or 11
-(see `Size`_).
+``WORD_BITS`` was planned at 11 and is set to 10 by the sizing rule (see
+`Size`_). The 32-slot register file is 46 bits wide and a word holds two
+complex samples (4 x ``WORD_BITS`` bits), so 11 is the largest length that
+the customer's macros allow, and 12 would need a 48-bit register file that
+the kit does not have. At 10 bits a unit symbol is equalized to 96
+transform-word units (3/16 of full scale), which leaves the same relative
+headroom that 192 units left at 11 bits.
 
 Common operations
 -----------------
@@ -318,8 +320,11 @@ both clocks run at 100 MHz and every scan flop takes its scan input. There is
 no clock divider, mux or generated clock.
 
 Clock gates are ``ICGx*`` cells of RVT or LVT behind ``fde_clock_gate``, with
-the test enable on ``scan_en``. Each transform, the coefficient multiply and
-each engine has one. The functional enable of every gate is ORed with the
+the test enable on ``scan_en``. Each transform has one on its advance. The
+coefficient multiply has one on the advance and one for its RAM, which also
+opens for coefficient writes. Each engine has one for its datapath, open
+while it holds a block, and one for its per-block tables, open only during
+setup. The functional enable of every gate is ORed with the
 synchronized core reset, so a reset reaches the control state behind a closed
 gate.
 
@@ -340,11 +345,11 @@ Memories
 =================================== ========================= ===== =====================================
 use                                 macro                     count word
 =================================== ========================= ===== =====================================
-transform delay, 128 slots          ``fakeregfile_128x64``    2     two complex samples, 44 of 64 bits
+transform delay, 128 slots          ``fakeregfile_128x64``    2     two complex samples, 40 of 64 bits
 transform delay, 64 slots           ``fakeregfile_64x64``     2     as above
-transform delay, 32 slots           ``fakeregfile_32x46``     2     as above, 44 of 46 bits
+transform delay, 32 slots           ``fakeregfile_32x46``     2     as above, 40 of 46 bits
 feedforward coefficients            ``fakeram_256x64``        1     C[k] and C[k+256], 48 of 64 bits
-block buffers                       ``fakeram_256x64``        3     two equalized samples, 44 of 64 bits
+block buffers                       ``fakeram_256x64``        3     two equalized samples, 40 of 64 bits
 =================================== ========================= ===== =====================================
 
 Every macro sits behind ``fde_ram_2p`` or ``fde_ram_1p``. Every macro input
@@ -357,21 +362,43 @@ estimates. The macros' read data holds until the next read.
 Size
 ====
 
-The customer estimates about 50,000 placed cells. Our own estimate is 17,000
-cells a transform, 4,000 for the multiply, 6,800 an engine, 3,000 for the
-input, buffers, ring and control, and about 6,000 of hold buffers and clock
-tree, about 60,000 placed cells. Cells are counted at the first synthesis and
-the first placement, and ``WORD_BITS`` is then set to 10 or 11 to come
-nearest 50,000 placed cells. The counts and the choice are recorded in
-``runs/``.
+The customer estimates about 50,000 placed cells, and our first estimate was
+17,000 cells a transform, 4,000 for the multiply, 6,800 an engine, 3,000 for
+the input, buffers, ring and control, and about 6,000 of hold buffers and
+clock tree, about 60,000 placed cells. Trial synthesis came out at about
+twice that, so the planned size is corrected here.
+
+=============================== ============ =========== ====================
+run                             synthesized  placed      flops
+=============================== ============ =========== ====================
+``WORD_BITS`` 11, trial 1       114,866      117,925     not counted
+``WORD_BITS`` 10, trial 2       109,045      114,040     13,894
+=============================== ============ =========== ====================
+
+Placed counts include 5,454 tap cells and the 10 macros. Trial 2 also has
+the engines' setup clock gate, which removed about 3,500 cells an engine,
+so the word length itself moved the count by only a few percent. The sizing
+rule sets ``WORD_BITS`` to the length that comes nearest 50,000 placed cells,
+which is 10. By unit, trial 2 holds about 33,000 gates a transform (of which
+seven twiddle multipliers take about 19,500), 18,000 an engine (3,200 flops
+each, most of them the per-block tables of candidate products and
+thresholds), 7,700 for the coefficient multiply, and the rest for input,
+buffers, ring and control. The planned size is therefore about 110,000
+synthesized cells, 115,000 placed before the clock tree and about 120,000
+after it with hold buffers. The figures come from the flow's synthesis and
+placement reports, recorded in ``runs/``.
 
 Floorplan
 =========
 
-The outline is a rectangle of about 1.6:1, long side west to east. At about
-60,000 placed cells the standard cells take about 8,600 um2, and the macros
-4,043 um2. At 53% utilization that gives a core of about 191 by 119 um. The
-outline is fixed at RTL freeze from the scan-inserted netlist.
+The outline is a rectangle of 1.6:1, long side west to east. Trial 2 places
+13,195 um2 of standard cells and taps, and the macros take 4,043 um2. With
+about 1,500 um2 more for the clock tree and hold buffers, 53% utilization
+needs a core of 237.6 by 148.5 um (35,284 um2), inside a margin of 1.08 um.
+The outline is fixed at RTL freeze from the scan-inserted netlist. The
+region table below was drawn for the first estimate's core of 191 um, and
+the macro and pin scripts stretch its x positions in proportion to the core
+width (by 1.244 for the present core).
 
 Every macro has its pins on its west edge in M4. In R0 or MY the pin edge
 stays upright, and each macro needs a channel of at least 8 um on its pin side

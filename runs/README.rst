@@ -1,0 +1,20 @@
+====
+Runs
+====
+
+Every run of the flow that decided something, newest last. Timing is at the
+slow corner with 5% derate and 35 ps setup uncertainty, ideal clocks before
+the tree. Hold is at the fast corner before any hold repair. Area is the
+standard cells and taps, without the macros' 4,043 um2.
+
+========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
+run        commit    stage  WNS (ps) TNS (ns)  hold (ps) overflow   DRC    area um2 record
+========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
+trial-1    49c1aed   place  +17.9    0.00      -5,025    none       n/a    13,776   trial-1.rst
+trial-2a   2665dfb   place  -97.9    -1.71     -5,015    none       n/a    13,197   trial-2.rst
+trial-2b   2665dfb   place  -138.8   -2.20     -4,805    none       n/a    13,195   trial-2.rst
+========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
+
+Hold is the fast corner's total (TNS) before the tree, in ps. Overflow is the
+global placer's; no run has reached global routing, so no routing overflow
+or DRC count exists yet.
