@@ -33,10 +33,10 @@ DR-4  serious  A window that starts at guard chip 0 mixes    ``smp_block`` sits 
 DR-5  moderate Tap 3 has the same one-cycle path as tap 2,   Taps 2 and 3 are each one product select     every ``case=`` run
                so a sum that pipelines taps 3 to 8 arrives   and one add in the cycle after the decision
                late or uses a stale decision                 
-DR-6  serious  Two ring updates around a core take load a    Acknowledge toggle and a pending bit;        ``test=resets``,
-               mix of both words; a ring reset after two     updates ignored and flagged while pending;   ``test=ring``
+DR-6  serious  Two ring updates around a core take load a    Acknowledge toggle and a pending bit;        ``test=core_reset``,
+               mix of both words; a ring reset after two     updates ignored and flagged while pending;   ``test=ring_reset``
                updates leaves the two copies different       transfers at the end of each reset
-DR-7  serious  ``rst_n`` falling at beat 99 takes beats 100  ``coef_first`` marks beat 0, the reset       ``test=coef``
+DR-7  serious  ``rst_n`` falling at beat 99 takes beats 100  ``coef_first`` marks beat 0, the reset       ``test=coef_port``
                and 101 during reset and puts every later     synchronizer asserts asynchronously so
                load out of step                              ``coef_ready`` falls at once, and a partial
                                                              load is discarded and flagged
@@ -72,22 +72,22 @@ R2-1  serious  A packet that stops on a block boundary       The time-out runs f
                without ``smp_last`` never ends, so the port  strobe until it ends, and at a boundary it
                stays closed and the next packet continues    ends the packet without adding a block
                it
-R2-2  serious  A load cut short by a packet or a reset has   The set is invalid from ``coef_first`` until ``test=coef``
-               already overwritten the only coefficient RAM  beat 259 and after a core reset, and strobes
-                                                             are dropped while it is invalid or loading;
+R2-2  serious  A load cut short by a packet or a reset has   The set is invalid from ``coef_first`` to    ``test=coef_port``
+               already overwritten the only coefficient RAM  beat 259 and after a core reset, strobes are
+                                                             dropped while it is invalid or loading, and
                                                              stray beats are taken and ignored
 R2-3  moderate One missing pair on the last block delays     The time-out is 128 cycles, so the worst     ``case=timeout_inside``
                the port past the 2,048-cycle gap, so the     case comes to about 2,011 cycles
                next packet uses old coefficients
-R2-4  serious  A core reset cannot reach counters behind     The core reset is ORed into every            ``test=resets``
+R2-4  serious  A core reset cannot reach counters behind     The core reset is ORed into every            ``test=core_reset``, ``test=reset_sweep``
                closed clock gates, so the transforms stay    functional clock gate's enable, and the
                out of phase forever                          minimum reset length covers it
-R2-5  serious  A ring reset during a packet, with request    After a ring reset the request is set to     ``test=ring``
+R2-5  serious  A ring reset during a packet, with request    After a ring reset the request is set to     ``test=ring_reset``
                and acknowledge at 1, loses the transfer or   the complement of the settled acknowledge,
                leaves it pending forever                     and the core compares levels
-R2-6  serious  A packet right after a core reset runs on     The input stage drops strobes until a        ``test=resets``
-               reset configuration and blocks the transfer   configuration has been taken after the reset
-               that would correct it
+R2-6  serious  A packet right after a core reset runs on     The input stage drops strobes until a        ``test=core_reset``, ``test=reset_sweep``
+               reset configuration and blocks the transfer   configuration has been taken after the
+               that would correct it                         reset
 ===== ======== ============================================ ============================================ ==============================
 
 Found during design
@@ -103,8 +103,8 @@ D-1   moderate A ring reset that lands while a transfer      The core takes the 
                waits for a packet to end changes the shadow  successive samples, taken while the request  simulation cannot place an edge
                under a held request, so the core can catch   is seen, agree                               inside the shadow's change
                a mix of old and reset values
-D-2   moderate A coefficient beat and a packet strobe in the The strobe is judged against the port state  ``test=coef_port``
-               same cycle were resolved at the input         as it stood at the pins, and ``coef_ready``
+D-2   moderate A coefficient beat and a packet strobe in     The strobe is judged against the port state  ``test=coef_port``
+               the same cycle were resolved at the input     as it stood at the pins, and ``coef_ready``
                register, a cycle after the pins, so a beat   falls in the cycle after a starting strobe
                in the next cycle was taken and the packet
                was lost

@@ -452,7 +452,7 @@ derates                           5% on cells and nets, 10% on the typical-only 
 macro paths                       218 ps read, 50 ps setup and hold, so a read gets one
                                   register next to the macro and each input about five
                                   hold buffers
-port budgets                      smp_ 450 ps in, sym 500 ps out, coef_ 560 ps each way,
+port budgets                      ``smp_`` 450 ps in, ``sym`` 500 ps out, ``coef_`` 560 ps each way,
                                   ring 4 ns each way, from the mean clock arrival
 insertion delay and skew          at most 350 ps and 80 ps
 SLVT                              at most 35% of cells, no SLVT flop, latch or clock gate

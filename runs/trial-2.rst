@@ -1,6 +1,6 @@
-=============================================
+================================================
 Trial 2: 10-bit word, placed at the new outline
-=============================================
+================================================
 
 ``WORD_BITS`` 10 with the engines' setup clock gate (commit 2665dfb).
 Synthesis gave 109,045 cells and 13,894 flops. Placement in the 237.6 by
