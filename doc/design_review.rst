@@ -73,9 +73,9 @@ R2-1  serious  A packet that stops on a block boundary       The time-out runs f
                stays closed and the next packet continues    ends the packet without adding a block
                it
 R2-2  serious  A load cut short by a packet or a reset has   The set is invalid from ``coef_first`` to    ``test=coef_port``
-               already overwritten the only coefficient RAM  beat 259 and after a core reset, strobes are
-                                                             dropped while it is invalid or loading, and
-                                                             stray beats are taken and ignored
+               already overwritten the only coefficient RAM  beat 259 and after a core reset, strobes
+                                                             are dropped while it is invalid or loading,
+                                                             and stray beats are taken and ignored
 R2-3  moderate One missing pair on the last block delays     The time-out is 128 cycles, so the worst     ``case=timeout_inside``
                the port past the 2,048-cycle gap, so the     case comes to about 2,011 cycles
                next packet uses old coefficients
