@@ -5,7 +5,7 @@
 // fold the guard terms of taps 1 and 2 into tap 3's first two operands.
 // Table slot {x, y} holds -round(lx*U - ly*V) for the levels lx, ly of codes
 // x and y, so the I part of a candidate (a, b) is slot {a, b} and its Q part
-// slot {b, ~a}. All but the pre-roll selects run on the setup clock, which
+// slot {b, ~a}. All but the pre-roll operands run on the setup clock, which
 // stops once the last table row is in.
 module fde_dfe_constants
   import fde_pkg::*;
@@ -23,13 +23,12 @@ module fde_dfe_constants
   input  logic [15:0]                                    guard,
   output logic [TAP_COUNT-2:0][15:0][ENTRY_BITS-1:0]     tap_table,
   output logic [2:0][15:0][ENTRY_BITS-1:0]               threshold,
-  output logic [TAP_COUNT-3:0][1:0][SUM_BITS-1:0]        preroll_operand,
-  output logic [TAP_COUNT-3:0][1:0]                      preroll_carry
+  output logic [TAP_COUNT-3:0][1:0][SUM_BITS-1:0]        preroll_operand
 );
 
   localparam int PRODUCT_BITS = SCALE_BITS + TAP_BITS;
   localparam int TRIPLE_BITS = PRODUCT_BITS + 2;
-  localparam int LANE_BITS = 24;
+  localparam int LANE_BITS = ENTRY_BITS + 10;
   localparam int GUARD_BITS = PRODUCT_BITS - 9;
   localparam int LANES = 4;
 
@@ -64,18 +63,36 @@ module fde_dfe_constants
 
   // issue
   logic [8:0] product_step;
-  logic [8:0] triple_step;
   logic [2:0] issue_tap;
   logic       product_live;
-  logic       triple_live;
   logic [2:0] product_tap;
 
   assign issue_tap = 3'(TAP_COUNT - 1) - step[4:2];
   assign product_step = step - 9'(PRODUCT_DELAY);
-  assign triple_step = step - 9'(PRODUCT_DELAY + 1);
   assign product_live = step >= 9'(PRODUCT_DELAY) && product_step < 9'(ISSUE_STEPS);
-  assign triple_live = step >= 9'(PRODUCT_DELAY + 1) && triple_step < 9'(ISSUE_STEPS);
   assign product_tap = 3'(TAP_COUNT - 1) - product_step[4:2];
+
+  // The guard and operand register enables are decoded from the next step
+  // and registered. The setup clock runs on every step of the setup.
+  logic [8:0] ahead_step;
+  logic [8:0] ahead_product_step;
+  logic [8:0] ahead_triple_step;
+  logic       guard_store;
+  logic [2:0] guard_tap;
+  logic       guard_slot;
+  logic       operand_load;
+
+  assign ahead_step = step + 9'd1;
+  assign ahead_product_step = ahead_step - 9'(PRODUCT_DELAY);
+  assign ahead_triple_step = ahead_step - 9'(PRODUCT_DELAY + 1);
+
+  always_ff @(posedge setup_clk) begin
+    guard_store <= ahead_step >= 9'(PRODUCT_DELAY) && ahead_product_step < 9'(ISSUE_STEPS) && ahead_product_step[1];
+    guard_tap <= 3'(TAP_COUNT - 1) - ahead_product_step[4:2];
+    guard_slot <= ahead_product_step[0];
+    operand_load <= ahead_step >= 9'(PRODUCT_DELAY + 1) && ahead_triple_step < 9'(ISSUE_STEPS)
+                    && ahead_triple_step[1:0] == 2'd1;
+  end
 
   logic [SCALE_BITS-1:0]      issue_scale;
   logic signed [TAP_BITS-1:0] issue_operand;
@@ -107,9 +124,9 @@ module fde_dfe_constants
   assign guard_sum = (PRODUCT_BITS + 1)'(511) - (PRODUCT_BITS + 1)'(product);
 
   always_ff @(posedge setup_clk) begin
-    if (product_live && product_step[1]) begin
-      guard_value[product_tap][product_step[0]] <= GUARD_BITS'(guard_sum >>> 10);
-      guard_half[product_tap][product_step[0]] <= product[9:0] == 10'd512;
+    if (guard_store) begin
+      guard_value[guard_tap][guard_slot] <= GUARD_BITS'(guard_sum >>> 10);
+      guard_half[guard_tap][guard_slot] <= product[9:0] == 10'd512;
     end
   end
 
@@ -126,7 +143,7 @@ module fde_dfe_constants
   always_ff @(posedge setup_clk) begin
     product_delay <= {product_delay[0], product};
     triple_delay <= triple;
-    if (triple_live && !triple_step[1] && triple_step[0]) begin
+    if (operand_load) begin
       operand_i <= product_delay[1];
       operand_i3 <= triple_delay;
       operand_q <= product_delay[0];
@@ -134,20 +151,20 @@ module fde_dfe_constants
     end
   end
 
-  // generation step: taps 8 down to 2, then tap 1 once per threshold
+  // Generation step: taps 8 down to 2, then tap 1 once per threshold. The
+  // lane weights and the threshold offset are decoded from the next step and
+  // registered, so the lanes start from registers.
   logic [8:0] generate_step;
   logic       table_live;
   logic       threshold_live;
   logic [2:0] generate_tap;
-  logic [1:0] generate_row;
   logic [1:0] threshold_index;
 
-  assign generate_step = step - 9'(GENERATE_START);
-  assign table_live = step >= 9'(GENERATE_START) && generate_step < 9'(TABLE_STEPS);
-  assign threshold_live = step >= 9'(GENERATE_START + TABLE_STEPS)
+  assign generate_step = ahead_step - 9'(GENERATE_START);
+  assign table_live = ahead_step >= 9'(GENERATE_START) && generate_step < 9'(TABLE_STEPS);
+  assign threshold_live = ahead_step >= 9'(GENERATE_START + TABLE_STEPS)
                           && generate_step < 9'(TABLE_STEPS + THRESHOLD_STEPS);
   assign generate_tap = table_live ? 3'(TAP_COUNT - 1) - generate_step[4:2] : 3'd0;
-  assign generate_row = generate_step[1:0];
 
   // threshold passes in the order 0, -2A, +2A
   always_comb begin
@@ -158,36 +175,35 @@ module fde_dfe_constants
     endcase
   end
 
-  logic signed [LANE_BITS-1:0] lane_offset;
+  logic [1:0]                   generate_row;
+  logic [1:0]                   rotation;
+  logic signed [LANE_BITS-12:0] offset_high;
 
-  always_comb begin
-    lane_offset = LANE_BITS'(511);
+  assign generate_row = generate_step[1:0];
+  assign rotation = bpsk ? 2'(generate_tap + 3'd1) : 2'd0;
+
+  // threshold offset above the rounding bits: 0, +2A or -2A
+  always_ff @(posedge setup_clk) begin
+    offset_high <= '0;
     if (threshold_live && threshold_index == 2'd0) begin
-      lane_offset = LANE_BITS'(511) + LANE_BITS'({table_scale, 11'd0});
+      offset_high <= (LANE_BITS - 11)'(table_scale);
     end
     if (threshold_live && threshold_index == 2'd2) begin
-      lane_offset = LANE_BITS'(511) - LANE_BITS'({table_scale, 11'd0});
+      offset_high <= -(LANE_BITS - 11)'(table_scale);
     end
   end
-
-  logic [1:0] rotation;
-
-  assign rotation = bpsk ? 2'(generate_tap + 3'd1) : 2'd0;
 
   logic [LANES-1:0][ENTRY_BITS-1:0] lane_entry;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     level_t                      level_x;
     level_t                      level_y;
+    level_t                      next_weight_i;
+    level_t                      next_weight_q;
     level_t                      weight_i;
     level_t                      weight_q;
     logic signed [LANE_BITS-1:0] term_i;
     logic signed [LANE_BITS-1:0] term_q;
-    logic signed [LANE_BITS-1:0] held_i;
-    logic signed [LANE_BITS-1:0] held_q;
-    logic signed [LANE_BITS-1:0] held_offset;
-    logic [1:0]                  held_carry;
-    logic signed [LANE_BITS-1:0] lane_sum;
 
     assign level_x = level(generate_row, bpsk);
     assign level_y = level(2'(l), bpsk);
@@ -196,22 +212,27 @@ module fde_dfe_constants
     always_comb begin
       case (rotation)
         2'd0: begin
-          weight_i = -level_x;
-          weight_q = level_y;
+          next_weight_i = -level_x;
+          next_weight_q = level_y;
         end
         2'd1: begin
-          weight_i = -level_y;
-          weight_q = -level_x;
+          next_weight_i = -level_y;
+          next_weight_q = -level_x;
         end
         2'd2: begin
-          weight_i = level_x;
-          weight_q = -level_y;
+          next_weight_i = level_x;
+          next_weight_q = -level_y;
         end
         default: begin
-          weight_i = level_y;
-          weight_q = level_x;
+          next_weight_i = level_y;
+          next_weight_q = level_x;
         end
       endcase
+    end
+
+    always_ff @(posedge setup_clk) begin
+      weight_i <= next_weight_i;
+      weight_q <= next_weight_q;
     end
 
     always_comb begin
@@ -237,16 +258,33 @@ module fde_dfe_constants
       end
     end
 
-    // terms one step, sum the next; a negated term is its complement plus one
+    // Terms and offset are reduced to carry-save form in the term step, with
+    // the carry out of the ten bits that the rounding drops, so the row step
+    // holds one 13-bit add. A negated term is its complement plus one, and
+    // both ones go into the offset, whose low bits are 511 and never carry.
+    logic signed [LANE_BITS-1:0] offset;
+    logic [LANE_BITS-1:0]        save_sum;
+    logic [LANE_BITS-1:0]        save_carry;
+    logic                        low_carry;
+    logic [ENTRY_BITS-1:0]       held_sum;
+    logic [ENTRY_BITS-1:0]       held_carry;
+    logic                        held_low;
+
+    assign offset = {offset_high, 11'(11'd511 + 11'(weight_i[2]) + 11'(weight_q[2]))};
+    assign save_sum = term_i ^ term_q ^ offset;
+    assign save_carry = {(term_i[LANE_BITS-2:0] & term_q[LANE_BITS-2:0])
+                         | (term_i[LANE_BITS-2:0] & offset[LANE_BITS-2:0])
+                         | (term_q[LANE_BITS-2:0] & offset[LANE_BITS-2:0]), 1'b0};
+    assign low_carry = 1'(({1'b0, save_sum[9:0]} + {1'b0, save_carry[9:0]}) >> 10);
+
     always_ff @(posedge setup_clk) begin
-      held_i <= term_i;
-      held_q <= term_q;
-      held_offset <= lane_offset;
-      held_carry <= {weight_q[2], weight_i[2]};
+      held_sum <= save_sum[10 +: ENTRY_BITS];
+      held_carry <= save_carry[10 +: ENTRY_BITS];
+      held_low <= low_carry;
     end
 
-    assign lane_sum = held_i + held_q + held_offset + LANE_BITS'(held_carry[0]) + LANE_BITS'(held_carry[1]);
-    assign lane_entry[l] = ENTRY_BITS'(lane_sum >>> 10);
+    // the carry enters through a doubled low bit
+    assign lane_entry[l] = ENTRY_BITS'(({held_sum, held_low} + {held_carry, held_low}) >> 1);
   end
 
   // The lanes shift their rows into one chain of table rows, so the row begun
@@ -277,9 +315,9 @@ module fde_dfe_constants
 
   // Guard terms of taps 1 and 2 less what their selects add at the previous
   // decision's reset value (code 0, 0), for tap 3 to add to symbols 0 and 1.
-  // Both sums take each guard part as the multiplier delivers it, and the
-  // slot-0 rows of tap 2 and tap 1 in the step after the lanes make them,
-  // when no guard product arrives.
+  // Each term is registered before it is added, so a guard part lands one
+  // step after the multiplier delivers it, and the slot-0 rows of tap 2 and
+  // tap 1 land in the step after the lanes make them. The two never meet.
   localparam int TAP2_ROW_STEP = GENERATE_START + TABLE_STEPS - 2;
   localparam int THRESHOLD_ROW_STEP = GENERATE_START + TABLE_STEPS + 2;
 
@@ -301,40 +339,43 @@ module fde_dfe_constants
       assign tap_live = product_tap <= 3'd2 && !(x == 1 && product_tap == 3'd0);
       assign part = guard_part(guard[2 * (4 + int'(chip)) +: 2], chip, 2'(product_tap + 3'd1), bpsk, c[0]);
 
-      always_comb begin
-        fold_term[x][c] = '0;
-        fold_carry[x][c] = 1'b0;
-        if (step == 9'(TAP2_ROW_STEP) || (x == 0 && step == 9'(THRESHOLD_ROW_STEP))) begin
-          fold_term[x][c] = ~SUM_BITS'($signed(row[ROWS-1][SLOT]));
-          fold_carry[x][c] = 1'b1;
+      always_ff @(posedge setup_clk) begin
+        fold_term[x][c] <= '0;
+        fold_carry[x][c] <= 1'b0;
+        if (step == 9'(TAP2_ROW_STEP - 1) || (x == 0 && step == 9'(THRESHOLD_ROW_STEP - 1))) begin
+          fold_term[x][c] <= ~SUM_BITS'($signed(lane_entry[SLOT]));
+          fold_carry[x][c] <= 1'b1;
         end else if (product_live && product_step[1] && tap_live && part[0] == product_step[0]) begin
-          fold_term[x][c] = SUM_BITS'($signed(guard_sum[PRODUCT_BITS:10]));
-          fold_carry[x][c] = part[1] & ~(product[9:0] == 10'd512);
-          if (part[1]) begin
-            fold_term[x][c] = ~fold_term[x][c];
-          end
+          fold_term[x][c] <= SUM_BITS'($signed(guard_sum[PRODUCT_BITS:10])) ^ {SUM_BITS{part[1]}};
+          fold_carry[x][c] <= part[1] & ~(product[9:0] == 10'd512);
         end
       end
     end
   end
 
-  assign fold_load = step == 9'(GENERATE_START);
+  always_ff @(posedge setup_clk) begin
+    fold_load <= step == 9'(GENERATE_START - 1);
+  end
 
+  // the carry enters through a doubled low bit
   always_ff @(posedge setup_clk) begin
     for (int x = 0; x < 2; x++) begin
       for (int c = 0; c < 2; c++) begin
-        fold[x][c] <= (fold_load ? '0 : fold[x][c]) + fold_term[x][c] + SUM_BITS'(fold_carry[x][c]);
+        fold[x][c] <= SUM_BITS'(({fold_load ? '0 : fold[x][c], fold_carry[x][c]} + {fold_term[x][c], fold_carry[x][c]}) >> 1);
       end
     end
   end
 
-  // pre-roll operands of taps 3 to 8, selected one step ahead
-  logic [2:0]                     chip;
-  logic [TAP_COUNT-3:0][1:0][1:0] preroll_part;
-  logic                           preroll_symbol0;
-  logic                           preroll_symbol1;
+  // Pre-roll operands of taps 3 to 8. The guard part is decoded two steps
+  // ahead and the operand, negation included, is registered one step ahead,
+  // so the chain sees a plain register.
+  logic [2:0]                              chip;
+  logic [TAP_COUNT-3:0][1:0][1:0]          preroll_part;
+  logic                                    preroll_symbol0;
+  logic                                    preroll_symbol1;
+  logic [TAP_COUNT-3:0][1:0][SUM_BITS-1:0] preroll_next;
 
-  assign chip = 3'(step + 9'd8 - 9'(DECISION_STEP));
+  assign chip = 3'(step + 9'd9 - 9'(DECISION_STEP));
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < TAP_COUNT - 2; n++) begin
@@ -342,28 +383,29 @@ module fde_dfe_constants
         preroll_part[n][c] <= guard_part(guard[2 * int'(chip) +: 2], chip[1:0], 2'(n + 3), bpsk, c[0]);
       end
     end
-    preroll_symbol0 <= step + 9'd1 == 9'(DECISION_STEP - 2);
-    preroll_symbol1 <= step + 9'd1 == 9'(DECISION_STEP - 1);
+    preroll_symbol0 <= step + 9'd1 == 9'(DECISION_STEP - 3);
+    preroll_symbol1 <= step + 9'd1 == 9'(DECISION_STEP - 2);
   end
 
   always_comb begin
     for (int n = 0; n < TAP_COUNT - 2; n++) begin
       for (int c = 0; c < 2; c++) begin
-        preroll_operand[n][c] = SUM_BITS'($signed(guard_value[n + 2][preroll_part[n][c][0]]));
+        preroll_next[n][c] = SUM_BITS'($signed(guard_value[n + 2][preroll_part[n][c][0]]));
         if (preroll_part[n][c][1]) begin
-          preroll_operand[n][c] = ~preroll_operand[n][c];
+          preroll_next[n][c] = ~preroll_next[n][c] + SUM_BITS'(!guard_half[n + 2][preroll_part[n][c][0]]);
         end
-        preroll_carry[n][c] = preroll_part[n][c][1] & ~guard_half[n + 2][preroll_part[n][c][0]];
       end
     end
     if (preroll_symbol0) begin
-      preroll_operand[0] = fold[0];
-      preroll_carry[0] = 2'b00;
+      preroll_next[0] = fold[0];
     end
     if (preroll_symbol1) begin
-      preroll_operand[0] = fold[1];
-      preroll_carry[0] = 2'b00;
+      preroll_next[0] = fold[1];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    preroll_operand <= preroll_next;
   end
 
 endmodule

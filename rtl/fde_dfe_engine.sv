@@ -74,7 +74,6 @@ module fde_dfe_engine
   logic [8:0] step;
   logic [8:0] next_step;
   logic [8:0] read_offset;
-  logic       history_valid;
   logic       decide;
   logic       packet;
   logic [1:0] mode;
@@ -92,14 +91,12 @@ module fde_dfe_engine
       step <= '0;
       read_enable <= 1'b0;
       block_done <= 1'b0;
-      history_valid <= 1'b0;
       decide <= 1'b0;
     end else if (!active) begin
       active <= block_ready;
       setup <= block_ready;
       block_take <= block_ready;
       step <= '0;
-      history_valid <= 1'b0;
       decide <= 1'b0;
     end else begin
       block_take <= 1'b0;
@@ -108,9 +105,6 @@ module fde_dfe_engine
       block_done <= next_step == 9'(DONE_STEP);
       if (step == 9'(SETUP_LAST_STEP)) begin
         setup <= 1'b0;
-      end
-      if (step == 9'(DECISION_STEP)) begin
-        history_valid <= 1'b1;
       end
       if (next_step == 9'(DECISION_STEP)) begin
         decide <= 1'b1;
@@ -132,13 +126,11 @@ module fde_dfe_engine
 
   assign bpsk = mode == MOD_BPSK;
   assign qam = mode[1];
-  assign idle = !active;
 
   // per-block constants
   logic [TAP_COUNT-2:0][15:0][ENTRY_BITS-1:0] tap_table;
   logic [2:0][15:0][ENTRY_BITS-1:0]           threshold;
   logic [TAP_COUNT-3:0][1:0][SUM_BITS-1:0]    preroll_operand;
-  logic [TAP_COUNT-3:0][1:0]                  preroll_carry;
 
   fde_dfe_constants #(
     .DECISION_STEP(DECISION_STEP)
@@ -153,20 +145,27 @@ module fde_dfe_engine
     .guard(guard),
     .tap_table(tap_table),
     .threshold(threshold),
-    .preroll_operand(preroll_operand),
-    .preroll_carry(preroll_carry)
+    .preroll_operand(preroll_operand)
   );
 
   // Decision register, one copy per consumer. Each holds {I code, Q code},
   // codes 0 to 3 for the levels -3, -1, +1, +3 (0, -1, +1, 0 in pi/2-BPSK),
-  // and returns to code 0, 0 between blocks. Tap 2 gets its copies as one-hot
-  // slots, one set for each half of the comparators.
-  localparam int GROUPS = 2;
+  // and returns to code 0, 0 between blocks. All but the loop copy are one-hot
+  // slots. Taps 3 and 2 have a slot set per axis for each pair of comparator
+  // groups and the soft symbol one per axis. Each chain stage has one set for
+  // both axes, and the Q axis takes its slots in the order of the Q slot
+  // index. A chain or tap 3 slot set is empty outside the decisions, and its
+  // extra slot then picks the pre-roll operand.
+  localparam int COPIES = 2;
+  localparam int GROUPS = 4;
+  localparam int SLOTS = 17;
+  localparam int PREROLL_SLOT = 16;
 
-  (* keep *) logic [3:0]                     decision_loop;
-  (* keep *) logic [3:0]                     decision_chain;
-  (* keep *) logic [3:0]                     decision_soft;
-  (* keep *) logic [GROUPS-1:0][1:0][15:0]   decision_tap2;
+  (* keep *) logic [3:0]                             decision_loop;
+  (* keep *) logic [TAP_COUNT-3:1][SLOTS-1:0]        decision_chain;
+  (* keep *) logic [COPIES-1:0][1:0][SLOTS-1:0]      decision_tap3;
+  (* keep *) logic [COPIES-1:0][1:0][15:0]           decision_tap2;
+  (* keep *) logic [1:0][15:0]                       decision_soft;
 
   // input sample, derotated for pi/2-BPSK
   logic [1:0]                           entry_index;
@@ -200,70 +199,109 @@ module fde_dfe_engine
     endcase
   end
 
-  // chain of taps 8 down to 3
-  logic [TAP_COUNT-3:1][1:0][SUM_BITS-1:0] chain;
-  logic [TAP_COUNT-3:0][1:0][SUM_BITS-1:0] chain_operand;
-  logic [1:0][3:0]                         chain_slot;
-
-  assign chain_slot[0] = decision_chain;
-  assign chain_slot[1] = {decision_chain[1:0], ~decision_chain[3:2]};
-
-  always_comb begin
-    for (int n = 0; n < TAP_COUNT - 2; n++) begin
-      for (int c = 0; c < 2; c++) begin
-        chain_operand[n][c] = history_valid ? SUM_BITS'($signed(tap_table[n + 1][chain_slot[c]])) : preroll_operand[n][c];
-      end
+  // One-hot select of a table entry or the pre-roll operand
+  function automatic logic [SUM_BITS-1:0] pick(input logic [15:0][ENTRY_BITS-1:0] entries,
+                                               input logic [SUM_BITS-1:0] preroll, input logic [SLOTS-1:0] hot);
+    logic [SUM_BITS-1:0] value;
+    value = preroll & {SUM_BITS{hot[PREROLL_SLOT]}};
+    for (int m = 0; m < 16; m++) begin
+      value = value | (SUM_BITS'($signed(entries[m])) & {SUM_BITS{hot[m]}});
     end
+    return value;
+  endfunction
+
+  // chain of taps 8 down to 4
+  logic [TAP_COUNT-3:1][1:0][SUM_BITS-1:0] chain;
+  logic [TAP_COUNT-3:1][1:0][SUM_BITS-1:0] chain_operand;
+
+  // Q slot {y, ~x} of the decision {x, y} as a permutation of one-hot slots
+  function automatic logic [SLOTS-1:0] quadrature(input logic [SLOTS-1:0] hot);
+    logic [SLOTS-1:0] permuted;
+    permuted[PREROLL_SLOT] = hot[PREROLL_SLOT];
+    for (int m = 0; m < 16; m++) begin
+      permuted[5'({2'(m), ~2'(m >> 2)})] = hot[m];
+    end
+    return permuted;
+  endfunction
+
+  for (genvar n = 1; n < TAP_COUNT - 2; n++) begin : g_chain_operand
+    assign chain_operand[n][0] = pick(tap_table[n + 1], preroll_operand[n][0], decision_chain[n]);
+    assign chain_operand[n][1] = pick(tap_table[n + 1], preroll_operand[n][1], quadrature(decision_chain[n]));
   end
 
   always_ff @(posedge engine_clk) begin
-    chain[TAP_COUNT-3][0] <= SUM_BITS'(entry_i) + chain_operand[TAP_COUNT-3][0]
-                             + SUM_BITS'(!history_valid && preroll_carry[TAP_COUNT-3][0]);
-    chain[TAP_COUNT-3][1] <= SUM_BITS'(entry_q) + chain_operand[TAP_COUNT-3][1]
-                             + SUM_BITS'(!history_valid && preroll_carry[TAP_COUNT-3][1]);
+    chain[TAP_COUNT-3][0] <= SUM_BITS'(entry_i) + chain_operand[TAP_COUNT-3][0];
+    chain[TAP_COUNT-3][1] <= SUM_BITS'(entry_q) + chain_operand[TAP_COUNT-3][1];
     for (int n = 1; n < TAP_COUNT - 3; n++) begin
       for (int c = 0; c < 2; c++) begin
-        chain[n][c] <= chain[n + 1][c] + chain_operand[n][c] + SUM_BITS'(!history_valid && preroll_carry[n][c]);
+        chain[n][c] <= chain[n + 1][c] + chain_operand[n][c];
       end
     end
   end
 
-  // tap 3, one copy for each comparator half
+  // tap 3, one copy for each comparator group
+  logic [COPIES-1:0][1:0][SUM_BITS-1:0]      tap3_operand;
   (* keep *) logic [GROUPS-1:0][1:0][SUM_BITS-1:0] chain_last;
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_tap3
+    for (genvar c = 0; c < 2; c++) begin : g_axis
+      assign tap3_operand[k][c] = pick(tap_table[1], preroll_operand[0][c], decision_tap3[k][c]);
+    end
+  end
 
   for (genvar g = 0; g < GROUPS; g++) begin : g_chain_last
     (* keep *) always_ff @(posedge engine_clk) begin
       for (int c = 0; c < 2; c++) begin
-        chain_last[g][c] <= chain[1][c] + chain_operand[0][c] + SUM_BITS'(!history_valid && preroll_carry[0][c]);
+        chain_last[g][c] <= chain[1][c] + tap3_operand[g * COPIES / GROUPS][c];
       end
     end
   end
 
-  // candidate cycle: add tap 2, compare against every candidate's thresholds
-  logic [GROUPS-1:0][1:0][SUM_BITS-1:0] shared_sum;
-  logic [1:0][15:0][1:0]                candidate_code;
-  logic [1:0][SUM_BITS-1:0]             shared_sum_held;
+  // Candidate cycle: add tap 2 and compare against every candidate's
+  // thresholds. Each comparison is one three-operand add, so the sum with
+  // tap 2 is kept in carry-save form and every comparison reduces it with its
+  // threshold and takes the sign of one carry chain. Each group of four
+  // candidates has its own copy of the carry-save sum.
+  logic [COPIES-1:0][1:0][ENTRY_BITS-1:0] tap2_entry;
+  logic [1:0][15:0][1:0]                  candidate_code;
+  logic [1:0][SUM_BITS-1:0]               chain_held;
+  logic [1:0][ENTRY_BITS-1:0]             tap2_held;
 
-  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+  for (genvar k = 0; k < COPIES; k++) begin : g_tap2
     for (genvar c = 0; c < 2; c++) begin : g_axis
-      logic [ENTRY_BITS-1:0] tap2_entry;
-
       always_comb begin
-        tap2_entry = '0;
+        tap2_entry[k][c] = '0;
         for (int m = 0; m < 16; m++) begin
-          tap2_entry = tap2_entry | (tap_table[0][m] & {ENTRY_BITS{decision_tap2[g][c][m]}});
+          tap2_entry[k][c] = tap2_entry[k][c] | (tap_table[0][m] & {ENTRY_BITS{decision_tap2[k][c][m]}});
         end
       end
+    end
+  end
 
-      assign shared_sum[g][c] = chain_last[g][c] + SUM_BITS'($signed(tap2_entry));
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    localparam int COPY = g * COPIES / GROUPS;
+
+    for (genvar c = 0; c < 2; c++) begin : g_axis
+      logic [SUM_BITS-1:0] half_sum;
+      logic [SUM_BITS-2:0] half_carry;
+
+      assign half_sum = chain_last[g][c] ^ SUM_BITS'($signed(tap2_entry[COPY][c]));
+      assign half_carry = chain_last[g][c][SUM_BITS-2:0] & (SUM_BITS - 1)'($signed(tap2_entry[COPY][c]));
 
       for (genvar m = g * 16 / GROUPS; m < (g + 1) * 16 / GROUPS; m++) begin : g_candidate
-        logic [2:0]          at_least;
-        logic [SUM_BITS-1:0] margin [3];
+        logic [2:0] at_least;
 
         for (genvar k = 0; k < 3; k++) begin : g_threshold
-          assign margin[k] = shared_sum[g][c] + SUM_BITS'($signed(threshold[k][m]));
-          assign at_least[k] = !margin[k][SUM_BITS-1];
+          logic [SUM_BITS-1:0] bound;
+          logic [SUM_BITS-1:0] save_sum;
+          logic [SUM_BITS-1:0] save_carry;
+          logic [SUM_BITS-1:0] margin;
+
+          assign bound = SUM_BITS'($signed(threshold[k][m]));
+          assign save_sum = half_sum ^ bound;
+          assign save_carry = {half_carry | (half_sum[SUM_BITS-2:0] & bound[SUM_BITS-2:0]), 1'b0};
+          assign margin = save_sum + save_carry;
+          assign at_least[k] = !margin[SUM_BITS-1];
         end
 
         always_ff @(posedge engine_clk) begin
@@ -279,8 +317,10 @@ module fde_dfe_engine
     end
   end
 
+  // the soft symbol adds the two parts in the next cycle
   always_ff @(posedge engine_clk) begin
-    shared_sum_held <= shared_sum[0];
+    chain_held <= chain_last[0];
+    tap2_held <= tap2_entry[0];
   end
 
   // decision cycle
@@ -292,44 +332,98 @@ module fde_dfe_engine
     decision_loop <= decision_next;
   end
 
-  (* keep *) always_ff @(posedge engine_clk) begin
-    decision_chain <= decision_next;
-  end
+  // One-hot slots of the next decision, per axis. The chain and tap 3 slots
+  // are empty outside the decisions, the others keep code 0, 0 there.
+  logic [1:0][15:0]      decision_slot;
+  logic [1:0][SLOTS-1:0] decision_hot;
 
-  (* keep *) always_ff @(posedge engine_clk) begin
-    decision_soft <= decision_next;
-  end
-
-  for (genvar g = 0; g < GROUPS; g++) begin : g_decision_tap2
-    (* keep *) always_ff @(posedge engine_clk) begin
-      for (int m = 0; m < 16; m++) begin
-        decision_tap2[g][0][m] <= decision_next == 4'(m);
-        decision_tap2[g][1][m] <= {decision_next[1:0], ~decision_next[3:2]} == 4'(m);
-      end
+  always_comb begin
+    for (int m = 0; m < 16; m++) begin
+      decision_slot[0][m] = decision_next == 4'(m);
+      decision_slot[1][m] = {decision_next[1:0], ~decision_next[3:2]} == 4'(m);
+    end
+    for (int c = 0; c < 2; c++) begin
+      decision_hot[c] = {!decide, decision_slot[c] & {16{decide}}};
     end
   end
 
-  // soft symbol: the sum less tap 1 at the previous decision
-  logic [1:0][3:0]                      soft_slot;
-  logic [1:0][SUM_BITS-1:0]             engine_sum;
-  logic [1:0][SOFT_BITS-1:0]            soft_symbol;
+  for (genvar n = 1; n < TAP_COUNT - 2; n++) begin : g_decision_chain
+    (* keep *) always_ff @(posedge engine_clk) begin
+      decision_chain[n] <= decision_hot[0];
+    end
+  end
 
-  assign soft_slot[0] = decision_soft;
-  assign soft_slot[1] = {decision_soft[1:0], ~decision_soft[3:2]};
+  for (genvar k = 0; k < COPIES; k++) begin : g_decision_tap3
+    (* keep *) always_ff @(posedge engine_clk) begin
+      decision_tap3[k] <= decision_hot;
+    end
+  end
 
+  (* keep *) always_ff @(posedge engine_clk) begin
+    for (int c = 0; c < 2; c++) begin
+      decision_soft[c] <= decision_slot[c];
+    end
+  end
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_decision_tap2
+    (* keep *) always_ff @(posedge engine_clk) begin
+      decision_tap2[k] <= decision_slot;
+    end
+  end
+
+  // Soft symbol: the sum less tap 1 at the previous decision. The sum is
+  // registered on the free clock and saturated in the next cycle, so the lane
+  // outputs follow the decision by two cycles.
+  logic [1:0][SUM_BITS-1:0] engine_sum;
+
+  for (genvar c = 0; c < 2; c++) begin : g_engine_sum
+    assign engine_sum[c] = chain_held[c] + SUM_BITS'($signed(tap2_held[c])) + pick(threshold[1], '0, {1'b0, decision_soft[c]});
+  end
+
+  // soft stage on the free clock
+  logic                                           soft_valid;
+  logic                                           soft_first;
+  logic                                           soft_last;
+  logic                                           soft_packet;
+  logic [1:0]                                     soft_mod;
+  logic [1:0][SUM_BITS-1:WORD_BITS-SOFT_BITS]     soft_sum;
+  logic [1:0][SOFT_BITS-1:0]                      soft_symbol;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      soft_valid <= 1'b0;
+    end else begin
+      soft_valid <= decide;
+    end
+  end
+
+  // The engine is idle once its last symbol has left the soft stage.
+  assign idle = !active && !soft_valid;
+
+  always_ff @(posedge clk) begin
+    if (decide) begin
+      soft_first <= step == 9'(DECISION_STEP);
+      soft_last <= step == 9'(LAST_DECISION_STEP);
+      soft_packet <= packet && step == 9'(DECISION_STEP);
+      soft_mod <= mode;
+      soft_sum[0] <= engine_sum[0][SUM_BITS-1:WORD_BITS-SOFT_BITS];
+      soft_sum[1] <= engine_sum[1][SUM_BITS-1:WORD_BITS-SOFT_BITS];
+    end
+  end
+
+  // saturation
   for (genvar c = 0; c < 2; c++) begin : g_soft
-    logic [SUM_BITS-1:0] shifted;
+    logic [SUM_BITS-1:WORD_BITS-SOFT_BITS] shifted;
 
-    assign engine_sum[c] = shared_sum_held[c] + SUM_BITS'($signed(threshold[1][soft_slot[c]]));
-    assign shifted = $signed(engine_sum[c]) >>> (WORD_BITS - SOFT_BITS);
+    assign shifted = soft_sum[c];
 
     always_comb begin
-      if (shifted[SUM_BITS-1] && !(&shifted[SUM_BITS-2:SOFT_BITS-1])) begin
+      if (shifted[SUM_BITS-1] && !(&shifted[SUM_BITS-2:SOFT_BITS-1+WORD_BITS-SOFT_BITS])) begin
         soft_symbol[c] = {1'b1, {(SOFT_BITS - 1){1'b0}}};
-      end else if (!shifted[SUM_BITS-1] && (|shifted[SUM_BITS-2:SOFT_BITS-1])) begin
+      end else if (!shifted[SUM_BITS-1] && (|shifted[SUM_BITS-2:SOFT_BITS-1+WORD_BITS-SOFT_BITS])) begin
         soft_symbol[c] = {1'b0, {(SOFT_BITS - 1){1'b1}}};
       end else begin
-        soft_symbol[c] = shifted[SOFT_BITS-1:0];
+        soft_symbol[c] = shifted[SOFT_BITS-1+WORD_BITS-SOFT_BITS:WORD_BITS-SOFT_BITS];
       end
     end
   end
@@ -345,12 +439,12 @@ module fde_dfe_engine
       sym_i <= '0;
       sym_q <= '0;
     end else begin
-      sym_valid <= decide;
-      if (decide) begin
-        sym_first <= step == 9'(DECISION_STEP);
-        sym_last <= step == 9'(LAST_DECISION_STEP);
-        sym_packet <= packet && step == 9'(DECISION_STEP);
-        sym_mod <= mode;
+      sym_valid <= soft_valid;
+      if (soft_valid) begin
+        sym_first <= soft_first;
+        sym_last <= soft_last;
+        sym_packet <= soft_packet;
+        sym_mod <= soft_mod;
         sym_i <= soft_symbol[0];
         sym_q <= soft_symbol[1];
       end
