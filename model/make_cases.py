@@ -159,7 +159,9 @@ def design(channel, forward_halvings=6, forward_order=ALTERNATE, inverse_order=A
         fft_scale=schedule(forward_halvings, forward_order),
         ifft_scale=schedule(halvings - forward_halvings, inverse_order),
         scale_bpsk=GAIN,
-        scale_qpsk=int(round(GAIN / math.sqrt(2))),
+        # Rounded down to an odd value, so that the engines' scale-times-tap
+        # products also exercise their lowest bit.
+        scale_qpsk=int(GAIN / math.sqrt(2)) | 1,
         scale_qam16=int(round(GAIN / math.sqrt(10))),
         guard=guard_field(),
     )
