@@ -270,7 +270,9 @@ module fde_dfe_constants
     logic [ENTRY_BITS-1:0]       held_carry;
     logic                        held_low;
 
-    assign offset = {offset_high, 11'(11'd511 + 11'(weight_i[2]) + 11'(weight_q[2]))};
+    // The two ones are widened by concatenation, because Yosys sign-extends
+    // a size cast of a bit-select of the signed level type.
+    assign offset = {offset_high, 11'd511 + {10'd0, weight_i[2]} + {10'd0, weight_q[2]}};
     assign save_sum = term_i ^ term_q ^ offset;
     assign save_carry = {(term_i[LANE_BITS-2:0] & term_q[LANE_BITS-2:0])
                          | (term_i[LANE_BITS-2:0] & offset[LANE_BITS-2:0])
