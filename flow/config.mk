@@ -69,8 +69,10 @@ export PDN_TCL = $(FLOW_DIR)/pdn.tcl
 
 # Placement
 export PLACE_DENSITY = 0.62
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 
 # The port buffers would otherwise be the HB3xp67 delay cell, which costs

@@ -62,3 +62,11 @@ layout-image: cells
 
 clean-flow:
 	rm -rf $(FLOW_WORK)
+
+# scan shift through every chain of the placed netlist
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/karoo_fde/base
+
+.PHONY: scan-shift
+scan-shift: cells
+	$(ORFS) 3_place.odb.v
+	BUILD=$(BUILD) bash tests/scan_shift/run.sh $(FLOW_RESULTS)/3_place.odb.v $(FLOW_REPORTS)/scan_chains.rpt

@@ -1,0 +1,8 @@
+# Setup repair on the global placement, before legalization
+#
+# The flow repairs setup only after the clock tree. A handful of engine
+# compare paths miss by up to 70 ps at placement on weak drivers, and
+# sizing them here lets the tree start from a met design.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 20
