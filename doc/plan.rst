@@ -339,6 +339,18 @@ ASAP7's scan flops have no asynchronous reset, and it also forces
 control and valid state. Reset lengths and the behaviour of a reset of one
 domain alone are given in the interface specification.
 
+Scan
+----
+
+Every flop but the four reset synchronizer cells is a scan flop
+(``SDFH*``), swapped in by the flow after the floorplan. Eight chains on
+``clk`` of about 1,730 flops each run through bands from west to east,
+snaking north and south so that both ends sit near the scan pins on the
+south edge. Chain 8 holds the 140 ``ring_clk`` flops. No chain ends on a
+synchronizer's first stage. The scan flops have only an inverted output, so
+a chain of odd length inverts. In ``shift`` both clocks run at 100 MHz, and
+the clock gates pass every edge through their test enable.
+
 Memories
 ========
 
