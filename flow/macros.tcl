@@ -84,9 +84,13 @@ foreach master {fakeregfile_32x46 fakeregfile_64x64 fakeregfile_128x64} {
 }
 place_row $inverse [expr {105.0 * $stretch}] north R0
 
-# block buffers on the south edge at x 80 to 154, pins east towards the engines
-set buffers [require [find_macro u_block_buffer.* fakeram_256x64] 3 "block buffers"]
-place_row $buffers [expr {80.0 * $stretch}] south MY
+# block buffers on the south edge at x 80 to 154. The western two face east
+# towards the engines. The eastern one faces west, towards the buffer
+# multiplexers and the inverse transform that writes it, and shares its
+# channel with its neighbour.
+set buffers [lsort [require [find_macro u_block_buffer.* fakeram_256x64] 3 "block buffers"]]
+set x [place_row [lrange $buffers 0 1] [expr {80.0 * $stretch}] south MY]
+place_row [lrange $buffers 2 2] $x south R0
 
 set placed 0
 foreach inst [$block getInsts] {
