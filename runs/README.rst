@@ -13,8 +13,11 @@ run        commit    stage  WNS (ps) TNS (ns)  hold (ps) overflow   DRC    area 
 trial-1    49c1aed   place  +17.9    0.00      -5,025    none       n/a    13,776   trial-1.rst
 trial-2a   2665dfb   place  -97.9    -1.71     -5,015    none       n/a    13,197   trial-2.rst
 trial-2b   2665dfb   place  -138.8   -2.20     -4,805    none       n/a    13,195   trial-2.rst
+trial-3    742971a   place  -65.7    -0.15     n/r       none       n/a    14,851   trial-3.rst
+trial-4    b36896d   place  +23.1    0.00      n/r       none       n/a    14,867   trial-3.rst
 ========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
 
-Hold is the fast corner's total (TNS) before the tree, in ps. Overflow is the
+Hold is the fast corner's total (TNS) before the tree, in ps, where it was
+read (n/r where it was not). Overflow is the
 global placer's; no run has reached global routing, so no routing overflow
 or DRC count exists yet.
