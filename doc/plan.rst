@@ -344,7 +344,7 @@ Scan
 
 Every flop but the four reset synchronizer cells is a scan flop
 (``SDFH*``), swapped in by the flow after the floorplan. Eight chains on
-``clk`` of about 1,730 flops each run through bands from west to east,
+``clk`` of about 1,860 flops each run through bands from west to east,
 snaking north and south so that both ends sit near the scan pins on the
 south edge. Chain 8 holds the 140 ``ring_clk`` flops. No chain ends on a
 synchronizer's first stage. The scan flops have only an inverted output, so
