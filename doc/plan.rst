@@ -385,6 +385,7 @@ run                             synthesized  placed      flops
 =============================== ============ =========== ====================
 ``WORD_BITS`` 11, trial 1       114,866      117,925     not counted
 ``WORD_BITS`` 10, trial 2       109,045      114,040     13,894
+``WORD_BITS`` 10, trial 5       123,010      127,502     14,991
 =============================== ============ =========== ====================
 
 Placed counts include 5,454 tap cells and the 10 macros. Trial 2 also has
@@ -398,15 +399,21 @@ thresholds), 7,700 for the coefficient multiply, and the rest for input,
 buffers, ring and control. The planned size is therefore about 110,000
 synthesized cells, 115,000 placed before the clock tree and about 120,000
 after it with hold buffers. The figures come from the flow's synthesis and
-placement reports, recorded in ``runs/``.
+placement reports, recorded in ``runs/``. Trial 5 adds the engines'
+restructured candidate comparisons (about 2,700 cells an engine) and the
+coefficient register of the multiply, so the planned size is now about
+125,000 synthesized cells and 130,000 placed after the tree and hold
+buffers.
 
 Floorplan
 =========
 
-The outline is a rectangle of 1.6:1, long side west to east. Trial 2 places
+The outline is a rectangle of 1.6:1, long side west to east. Trial 2 placed
 13,195 um2 of standard cells and taps, and the macros take 4,043 um2. With
 about 1,500 um2 more for the clock tree and hold buffers, 53% utilization
-needs a core of 237.6 by 148.5 um (35,284 um2), inside a margin of 1.08 um.
+needed a core of 237.6 by 148.5 um (35,284 um2), inside a margin of 1.08 um.
+Trial 5, with the restructured engines, places 14,846 um2 in that core,
+53.5% before the tree.
 The outline is fixed at RTL freeze from the scan-inserted netlist. The
 region table below was drawn for the first estimate's core of 191 um, and
 the macro and pin scripts stretch its x positions in proportion to the core

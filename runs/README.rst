@@ -15,6 +15,7 @@ trial-2a   2665dfb   place  -97.9    -1.71     -5,015    none       n/a    13,19
 trial-2b   2665dfb   place  -138.8   -2.20     -4,805    none       n/a    13,195   trial-2.rst
 trial-3    742971a   place  -65.7    -0.15     n/r       none       n/a    14,851   trial-3.rst
 trial-4    b36896d   place  +23.1    0.00      n/r       none       n/a    14,867   trial-3.rst
+trial-5    49ca0ed   place  +10.6    0.00      n/r       none       n/a    14,846   trial-5.rst
 ========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
 
 Hold is the fast corner's total (TNS) before the tree, in ps, where it was

@@ -9,10 +9,6 @@ and 13,195 um2 of cells and taps, 48.9% utilization with the macros. No SLVT
 cell was used. The floorplan check passed, and so did the approved-cell check
 on the placed netlist.
 
-.. image:: trial-2-place.png
-
-The picture was drawn by ``make layout-image`` and reduced to 640 pixels.
-
 Run 2a
 ======
 
