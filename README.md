@@ -75,6 +75,7 @@ project's sign-off.
 | `make cases` | rebuilds `tests/cases` from the model |
 | `make synth`, `make floorplan`, `make place` | the flow up to each stage, in `build/flow` |
 | `make check-floorplan`, `make cells-check-place`, `make scan-shift` | the project's own checks of the placed design |
+| `make check-floorplan`, `make cells-check-place`, `make scan-shift` | the project's own checks of the placed design |
 
 ## Known weaknesses
 
