@@ -460,6 +460,18 @@ tree. Insertion delay must stay within 350 ps and skew within 80 ps, because
 the front end and the demapper share this clock without retiming. Registers
 on port paths sit on ungated leaves within 25 ps of the mean arrival.
 
+The flow builds it as follows. A BUFx24 beside the ``clk`` pin drives the
+trunk to the tree's root buffer near the die center. The tree builder puts
+the eight clock gates on a short top tree and builds an H-tree of SLVT BUFx12
+under each gate and under the ungated registers, with leaves of up to 30
+sinks within 50 um. It balances the branches with delay buffers ahead of the
+ungated tree. A macro clock pin loads as much as 25 flops, so the macros are
+taken off the clock net before the tree is built, and each then gets a leaf
+buffer of its own, fed from the net that feeds its nearest register leaf.
+The tree's wire estimate uses M5, and global routing keeps clock nets on M5
+to M7. Timing is repaired at both corners after the tree, with the SDC read
+again so that the port budgets follow the measured mean arrival.
+
 Timing budget
 =============
 

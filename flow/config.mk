@@ -79,10 +79,29 @@ export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/supply_connect.tcl
 # about 95 ps on every port path
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4_ASAP7_75t_L
 
+# Clock tree
+# The tree takes SLVT buffers for its insertion delay budget. We repair
+# after the tree in our own hook, once the SDC has been read again with
+# propagated clocks.
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+# Leaves of 30 sinks save a level under each transform's and engine's gate;
+# the builder's own choice of 10 put the deepest registers at 345 ps
+export CTS_CLUSTER_SIZE = 30
+export CTS_CLUSTER_DIAMETER = 50
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_setup.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(FLOW_DIR)/cts_repair.tcl
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN = 10
+
 # Routing layers
 export MIN_ROUTING_LAYER = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER = M7
+
+# The stock metrics take over ten minutes a stage at this size; our hooks
+# and sign-off report what we read
+export SKIP_REPORT_METRICS = 1
 
 # Final report: M8 and M9 carry only the supply
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/supply_rc.tcl
