@@ -1,6 +1,6 @@
 # Macro placement from the data flow
 #
-# Every macro sits flush with the north or south core edge, with its pin edge
+# Every macro sits on the north or south core edge, with its pin edge
 # upright (R0 or MY) and an 8 um channel on the pin side for its registers
 # and hold buffers. Positions count from the core's west edge and are the
 # plan's, for its core of 191 um, stretched to the core's width.
@@ -35,6 +35,32 @@ proc macro_height {name} {
     return [expr {[[$inst getMaster] getHeight] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
 
+# The macros' pins are 24 nm M4 stubs on a 48 nm pitch. With -exact the
+# placer keeps our y, and a pin between two M4 tracks has no access point
+# (DRT-0419, then DRT-0255 in detailed routing). We move each macro by less
+# than one pitch, into the core, so that its pins lie on the tracks.
+proc on_track {name y up} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set tracks [[$block findTrackGrid [[[ord::get_db] getTech] findLayer M4]] getGridY]
+    set offset [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $offset}]
+    set master [[$block findInst $name] getMaster]
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] eq "SIGNAL"} {
+            set box [$mterm getBBox]
+            break
+        }
+    }
+    set pin [expr {([$box yMin] + [$box yMax]) / 2}]
+    set bottom [expr {round($y * $dbu)}]
+    set off [expr {($bottom + $pin - $offset) % $pitch}]
+    if {$off != 0} {
+        set bottom [expr {$up ? $bottom + $pitch - $off : $bottom - $off}]
+    }
+    return [expr {$bottom / double($dbu)}]
+}
+
 # A row of macros along one core edge, from x (core coordinates) eastwards.
 # R0 puts the pins and the channel west of each macro, MY east of it.
 proc place_row {names x edge orientation} {
@@ -44,6 +70,7 @@ proc place_row {names x edge orientation} {
             set x [expr {$x + $channel}]
         }
         set y [expr {$edge eq "north" ? $core_top - [macro_height $name] : $core_bottom}]
+        set y [on_track $name $y [expr {$edge eq "south"}]]
         place_macro -macro_name $name -location [list [expr {$core_left + $x}] $y] -orientation $orientation -exact
         [[ord::get_db_block] findInst $name] setPlacementStatus FIRM
         puts [format "Macro %-40s %-20s x %7.2f  %s edge  %s" $name \

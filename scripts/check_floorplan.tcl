@@ -164,14 +164,15 @@ foreach inst $macros {
     if {$orientation ni {R0 MY}} {
         fail "$name in $orientation, not R0 or MY"
     }
-    if {abs($top - $core_top) < 0.01} {
+    # within one M4 pitch, by which the macro script moves a macro onto the tracks
+    if {abs($top - $core_top) < 0.048} {
         set edge north
-    } elseif {abs($bottom - $core_bottom) < 0.01} {
+    } elseif {abs($bottom - $core_bottom) < 0.048} {
         set edge south
         lappend south_macros $box
     } else {
         set edge none
-        fail [format "%s is not flush with the north or south core edge (y %.3f to %.3f)" $name $bottom $top]
+        fail [format "%s is not on the north or south core edge (y %.3f to %.3f)" $name $bottom $top]
     }
     set side [pin_edge $inst]
     set strip [expr {$side eq "west" ? [list [expr {$left - $channel}] $bottom $left $top] : [list $right $bottom [expr {$right + $channel}] $top]}]
@@ -195,6 +196,27 @@ foreach inst $macros {
             $name [[$inst getMaster] getName] $orientation [expr {$left - $core_left}] [expr {$right - $core_left}] \
             $edge $side $direct $mirrored]
     }
+}
+
+# macro pins on the M4 tracks, or the router finds no access point
+set tracks [[$block findTrackGrid [$tech findLayer M4]] getGridY]
+set track_offset [lindex $tracks 0]
+set track_pitch [expr {[lindex $tracks 1] - $track_offset}]
+set off_track {}
+foreach inst $macros {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] ne "SIGNAL"} continue
+        set box [$iterm getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($centre - $track_offset) % $track_pitch != 0} {
+            lappend off_track "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $off_track]} {
+    fail "[llength $off_track] macro pins off the M4 tracks: [lrange $off_track 0 2]"
+} else {
+    ok "every macro signal pin on an M4 track"
 }
 
 # keep-out: no standard cell inside a macro's halo
