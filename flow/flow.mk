@@ -17,7 +17,7 @@ ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELL_LISTS)/dont_use.txt)" \
   KAROO_SYNTH_DONT_USE="$$(tr '\n' ' ' < $(CELL_LISTS)/dont_use_synthesis.txt)"
 
-.PHONY: cells synth floorplan place cells-negative cells-check-synth cells-check-place check-floorplan layout-image clean-flow
+.PHONY: cells synth floorplan place cts route finish cells-negative cells-check-synth cells-check-place check-floorplan layout-image clean-flow
 
 # approved cell list and don't-use list
 $(CELL_LISTS)/approved.txt $(CELL_LISTS)/dont_use.txt $(CELL_LISTS)/dont_use_synthesis.txt &: scripts/approved_cells.tcl
@@ -34,6 +34,16 @@ floorplan: cells
 
 place: cells
 	$(ORFS) place
+
+cts: cells
+	$(ORFS) cts
+
+route: cells
+	$(ORFS) route
+
+# fill, final database, extraction and GDS
+finish: cells
+	$(ORFS) finish
 
 # cell list checks
 cells-negative: cells
@@ -70,3 +80,63 @@ FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/karoo_fde/base
 scan-shift: cells
 	$(ORFS) 3_place.odb.v
 	BUILD=$(BUILD) bash tests/scan_shift/run.sh $(FLOW_RESULTS)/3_place.odb.v $(FLOW_REPORTS)/scan_chains.rpt
+
+# Checks on the final layout that sign-off does not make
+.PHONY: cells-check-final check-floorplan-final clock-tree scan-shift-final signoff
+
+cells-check-final: cells
+	tclsh scripts/check_cells.tcl $(CELL_LISTS)/approved.txt $(FLOW_RESULTS)/6_final.v $(FLOW_MACROS)
+
+check-floorplan-final: cells
+	rm -f $(FLOW_LOGS)/check_floorplan_final.log
+	-CHECK_ODB=$(FLOW_RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
+	@grep -q '^PASS' $(FLOW_LOGS)/check_floorplan_final.log
+
+# insertion delay and skew, one corner and one mode a session
+CLOCK_CORNERS = slow fast
+CLOCK_MODES = func shift
+clock-tree: cells
+	@status=0; \
+	for corner in $(CLOCK_CORNERS); do \
+	  for mode in $(CLOCK_MODES); do \
+	    log=$(FLOW_LOGS)/clock_tree_$${corner}_$${mode}.log; \
+	    rm -f $$log; \
+	    CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    CHECK_SDC=$(CURDIR)/flow/constraints/$$mode.sdc CHECK_CORNER=$$corner CHECK_MODE=$$mode \
+	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$${corner}_$${mode} > /dev/null 2>&1; \
+	    grep -E '^(ok|FAIL)' $$log || echo "FAIL no result in $$log"; \
+	    grep -q '^PASS' $$log || status=1; \
+	  done; \
+	done; \
+	exit $$status
+
+scan-shift-final: cells
+	BUILD=$(BUILD) SCAN_SHIFT_WORK=$(BUILD)/scan_shift_final bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.rpt
+
+# The whole level from the sources: flow to GDS, the sign-off command on
+# every check, then our own checks. Every step runs; the target fails if
+# any did.
+signoff: cells
+	$(MAKE) finish
+	@status=0; \
+	signoff run signoff/karoo_fde.toml -D results=$(FLOW_RESULTS) --out $(BUILD)/signoff/full || status=1; \
+	for check in cells-check-final check-floorplan-final clock-tree scan-shift-final; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status
+
+# The clock check must refuse a database without a tree
+.PHONY: clock-tree-negative
+clock-tree-negative: cells
+	rm -f $(FLOW_LOGS)/clock_tree_negative.log
+	-CHECK_ODB=$(FLOW_RESULTS)/3_place.odb CHECK_SPEF=placement CHECK_SDC=$(CURDIR)/flow/constraints/func.sdc \
+	  CHECK_CORNER=slow CHECK_MODE=func \
+	  $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_negative > /dev/null 2>&1
+	@grep -E '^(ok|FAIL)' $(FLOW_LOGS)/clock_tree_negative.log
+	@if grep -q '^PASS' $(FLOW_LOGS)/clock_tree_negative.log; then \
+	  echo "check_clock_tree passed a database without a clock tree"; exit 1; \
+	elif grep -q '^FAIL: ' $(FLOW_LOGS)/clock_tree_negative.log; then \
+	  echo "check_clock_tree refused the database without a clock tree, as it should"; \
+	else \
+	  echo "check_clock_tree gave no verdict"; exit 1; \
+	fi

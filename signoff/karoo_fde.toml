@@ -3,10 +3,14 @@ include = "signoff/karoo_fde.limits.toml"
 design = "design.json"
 patience = 4
 
+# the flow's results folder; a trial build elsewhere passes -D results=...
+[vars]
+results = "build/flow/results/asap7/karoo_fde/base"
+
 [files]
-synth = "build/flow/results/asap7/karoo_fde/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/karoo_fde/base/6_final.odb"
-gds = "build/flow/results/asap7/karoo_fde/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 [[mode]]
 name = "func"
