@@ -63,3 +63,27 @@ input_ns = [0.0, 0.45]
 output_ns = [0.0, 0.45]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
+
+# Crossings between clk and ring_clk, and the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring.acknowledge", "u_ring.config_loaded", "u_ring.flags", "u_ring.request"]
+reason = "Request and acknowledge levels and the sticky status flags, each through a two-flop synchronizer (interface specification, register ring transfer protocol)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring.shadow"]
+to = ["u_ring.shadow_early"]
+reason = "The ring holds its shadow configuration while the request toggles; the core takes it only after the request has passed its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["ring_rst_n"]
+to = ["u_ring_reset_sync.u_first", "u_ring_reset_sync.u_second"]
+reason = "Ring reset asserts asynchronously and is released through its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_first", "u_reset_sync.u_second"]
+reason = "Core reset asserts asynchronously and is released through its own synchronizer"
