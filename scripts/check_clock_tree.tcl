@@ -40,7 +40,8 @@ foreach clock [get_clocks *] {
     set unread 0
     foreach pin $sinks {
         set rise_late [get_property $pin arrival_max_rise]
-        if {![string is double -strict $rise_late]} {
+        # An unclocked pin reads -inf, which Tcl takes for a number
+        if {![string is double -strict $rise_late] || abs($rise_late) > 1e6} {
             incr unread
             continue
         }
