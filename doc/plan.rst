@@ -386,9 +386,12 @@ run                             synthesized  placed      flops
 ``WORD_BITS`` 11, trial 1       114,866      117,925     not counted
 ``WORD_BITS`` 10, trial 2       109,045      114,040     13,894
 ``WORD_BITS`` 10, trial 5       123,010      127,502     14,991
+full pass 1, routed             123,010      125,396     14,991
 =============================== ============ =========== ====================
 
-Placed counts include 5,454 tap cells and the 10 macros. Trial 2 also has
+Trial counts include 5,454 tap cells and the 10 macros. The routed count is
+sign-off's, which leaves taps, fill and decap out and includes the clock
+tree and the hold buffers. Trial 2 also has
 the engines' setup clock gate, which removed about 3,500 cells an engine,
 so the word length itself moved the count by only a few percent. The sizing
 rule sets ``WORD_BITS`` to the length that comes nearest 50,000 placed cells,
@@ -414,13 +417,26 @@ about 1,500 um2 more for the clock tree and hold buffers, 53% utilization
 needed a core of 237.6 by 148.5 um (35,284 um2), inside a margin of 1.08 um.
 Trial 5, with the restructured engines, places 14,846 um2 in that core,
 53.5% before the tree.
-The outline is fixed at RTL freeze from the scan-inserted netlist. The
-region table below was drawn for the first estimate's core of 191 um, and
+The outline is fixed at RTL freeze from the scan-inserted netlist (see RTL
+freeze below). The region table below was drawn for the first estimate's core of 191 um, and
 the macro and pin scripts stretch its x positions in proportion to the core
 width (by 1.244 for the present core).
 
-Every macro has its pins on its west edge in M4. In R0 or MY the pin edge
-stays upright, and each macro needs a channel of at least 8 um on its pin side
+RTL freeze
+----------
+
+The RTL is frozen at commit ce5cf29, the last change to ``rtl/``. The first
+full pass to GDS called for no further RTL change. The scan-inserted netlist
+of that RTL places 14,846 um2 of cells and taps beside 4,043 um2 of macros,
+53.5% of the present core. We fix that outline as the target: a core of
+237.6 by 148.5 um (1.600:1) inside a die of 239.76 by 150.66 um, with a margin
+of 1.08 um. Exactly 53% would need a core of about 238.8 by 149.3 um, 1% more
+area, which no result here calls for.
+
+Every macro has its pins on its west edge in M4, as 24 nm stubs on the M4
+track pitch of 48 nm. A macro therefore sits up to one pitch inside its core
+edge, where its pins lie on the tracks, or the router finds no way in. In R0
+or MY the pin edge stays upright, and each macro needs a channel of at least 8 um on its pin side
 for its registers and hold buffers. A row of the three register files of one
 transform is then 8.36 + 8.36 + 6.08 + 3 x 8 = 46.8 um long, and the row of
 block buffers 3 x (16.72 + 8) = 74.2 um.

@@ -16,9 +16,12 @@ trial-2b   2665dfb   place  -138.8   -2.20     -4,805    none       n/a    13,19
 trial-3    742971a   place  -65.7    -0.15     n/r       none       n/a    14,851   trial-3.rst
 trial-4    b36896d   place  +23.1    0.00      n/r       none       n/a    14,867   trial-3.rst
 trial-5    49ca0ed   place  +10.6    0.00      n/r       none       n/a    14,846   trial-5.rst
+full-1     2b3af25   route  -2.4     -0.002    -0.6      none       180    15,117   full-1.rst
 ========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
 
-Hold is the fast corner's total (TNS) before the tree, in ps, where it was
-read (n/r where it was not). Overflow is the
-global placer's; no run has reached global routing, so no routing overflow
-or DRC count exists yet.
+Up to trial 5, hold is the fast corner's total (TNS) before the tree, in ps,
+where it was read (n/r where it was not), and overflow is the global
+placer's. From full pass 1, every figure is sign-off's on the routed
+database with extracted parasitics and propagated clocks: setup at the slow
+corner, hold as the worst slack at the fast corner, overflow the global
+router's, DRC the deck's markers, and area sign-off's cell area.
