@@ -81,15 +81,29 @@ scan-shift: cells
 	$(ORFS) 3_place.odb.v
 	BUILD=$(BUILD) bash tests/scan_shift/run.sh $(FLOW_RESULTS)/3_place.odb.v $(FLOW_REPORTS)/scan_chains.rpt
 
-# Checks on the final layout that sign-off does not make
+# ECO on the routed database, as a variant of its own whose final report
+# and GDS the ORFS targets write
+ECO_RESULTS = $(FLOW_WORK)/results/asap7/karoo_fde/eco
+ECO_LOGS = $(FLOW_WORK)/logs/asap7/karoo_fde/eco
+.PHONY: eco
+eco: cells
+	mkdir -p $(ECO_RESULTS)
+	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	KAROO_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# Checks on the final layout that sign-off does not make, on the ECO's result
+FINAL_RESULTS = $(ECO_RESULTS)
 .PHONY: cells-check-final check-floorplan-final clock-tree scan-shift-final signoff
 
 cells-check-final: cells
-	tclsh scripts/check_cells.tcl $(CELL_LISTS)/approved.txt $(FLOW_RESULTS)/6_final.v $(FLOW_MACROS)
+	tclsh scripts/check_cells.tcl $(CELL_LISTS)/approved.txt $(FINAL_RESULTS)/6_final.v $(FLOW_MACROS)
 
 check-floorplan-final: cells
 	rm -f $(FLOW_LOGS)/check_floorplan_final.log
-	-CHECK_ODB=$(FLOW_RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
+	-CHECK_ODB=$(FINAL_RESULTS)/6_final.odb $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final
 	@grep -q '^PASS' $(FLOW_LOGS)/check_floorplan_final.log
 
 # insertion delay and skew, one corner and one mode a session
@@ -101,7 +115,7 @@ clock-tree: cells
 	  for mode in $(CLOCK_MODES); do \
 	    log=$(FLOW_LOGS)/clock_tree_$${corner}_$${mode}.log; \
 	    rm -f $$log; \
-	    CHECK_ODB=$(FLOW_RESULTS)/6_final.odb CHECK_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    CHECK_ODB=$(FINAL_RESULTS)/6_final.odb CHECK_SPEF=$(FINAL_RESULTS)/6_final.spef \
 	    CHECK_SDC=$(CURDIR)/flow/constraints/$$mode.sdc CHECK_CORNER=$$corner CHECK_MODE=$$mode \
 	      $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock_tree.tcl RUN_LOG_NAME_STEM=clock_tree_$${corner}_$${mode} > /dev/null 2>&1; \
 	    grep -E '^(ok|FAIL)' $$log || echo "FAIL no result in $$log"; \
@@ -111,15 +125,16 @@ clock-tree: cells
 	exit $$status
 
 scan-shift-final: cells
-	BUILD=$(BUILD) SCAN_SHIFT_WORK=$(BUILD)/scan_shift_final bash tests/scan_shift/run.sh $(FLOW_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.rpt
+	BUILD=$(BUILD) SCAN_SHIFT_WORK=$(BUILD)/scan_shift_final bash tests/scan_shift/run.sh $(FINAL_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.rpt
 
-# The whole level from the sources: flow to GDS, the sign-off command on
-# every check, then our own checks. Every step runs; the target fails if
-# any did.
+# The whole level from the sources: flow to GDS, the ECO, the sign-off
+# command on every check, then our own checks. Every step runs; the target
+# fails if any did.
 signoff: cells
 	$(MAKE) finish
+	$(MAKE) eco
 	@status=0; \
-	signoff run signoff/karoo_fde.toml -D results=$(FLOW_RESULTS) --out $(BUILD)/signoff/full || status=1; \
+	signoff run signoff/karoo_fde.toml -D results=$(FINAL_RESULTS) --out $(BUILD)/signoff/full || status=1; \
 	for check in cells-check-final check-floorplan-final clock-tree scan-shift-final; do \
 	  $(MAKE) --no-print-directory $$check || status=1; \
 	done; \

@@ -1,0 +1,93 @@
+# Routed-database ECO: the last setup, hold, slew and clock-slew misses
+#
+# Runs on the base variant's routed database with its extracted parasitics,
+# and writes 6_1_fill.odb of the eco variant for the final report and GDS.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+source $::env(KAROO_SDC)
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(KAROO_ECO_SPEF)
+}
+source $::env(FASTROUTE_TCL)
+
+set block [ord::get_db_block]
+proc cell_state {} {
+  set state [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set state [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+remove_fillers
+set before [cell_state]
+global_route -start_incremental
+
+# Clock buffers whose far sinks see a slow edge get the next size up. The
+# tree builder sized them on placement estimates, and a few long nets came
+# out over the 60 ps clock-pin slew that sign-off allows at the typical
+# corner, which is about 65 ps at the slow one.
+set clock_slew_limit 58.0
+set upsized 0
+foreach cell [get_cells -filter "ref_name == BUFx12_ASAP7_75t_SL"] {
+  set sinks [get_pins -quiet -of_objects [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] -filter "direction == input"]
+  set worst 0.0
+  foreach pin $sinks {
+    set slew [get_property $pin slew_max_rise]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  if {$worst > $clock_slew_limit} {
+    replace_cell $cell BUFx24_ASAP7_75t_SL
+    incr upsized
+    puts [format "Clock buffer %s up to BUFx24, sink slew %.1f ps" [get_full_name $cell] $worst]
+  }
+}
+puts "Clock buffers upsized: $upsized"
+
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement -verbose
+
+# Wires of every net that touches a changed, moved or new cell go
+set after [cell_state]
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [dict get $after $name]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc

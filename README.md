@@ -26,7 +26,14 @@ SIGNOFF FAIL on a short list of misses, each of which stands in
 against 3%, and 180 DRC markers in the supply via stacks between M5 and M8.
 Our own clock check also fails: insertion delay is 379 ps and skew 103 ps at
 the slow corner, against 350 and 80 ps. Figures below are from full pass 1
-(`runs/full-1.rst`) unless the source says otherwise.
+(`runs/full-1.rst`) unless the source says otherwise. A scripted ECO on the
+routed database (`make eco`, `flow/eco.tcl`: ten clock buffers up to BUFx24,
+repair of slew, setup and hold, 170 nets routed again with no marker) then
+brought the slow corner's `clk` skew to 77.5 ps and insertion to 351.7 ps
+(fast corner 255.0 and 74.9 ps, met), and its whole sign-off run ended
+SIGNOFF OPEN with 23 checks passed and only ir, drc, slack, clocks and
+electrical open under `signoff/pending`; that run is not yet written up in
+`runs/`.
 
 | target | specification | measured | source |
 |---|---|---|---|
