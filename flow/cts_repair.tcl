@@ -133,17 +133,19 @@ report_tns
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 
-# Spaced wires above the leaves
-# Full pass 2 gave these nets twice the minimum width on M5 to M7. Those
-# widths are not in the kit's width tables (M5 takes 0.024, 0.12, 0.216 um
-# and up, M6 and M7 0.032, 0.16 um and up), and the router left 1,641
-# Rect Only markers on them that it could not clear (runs/full-2.rst). Until
-# a width from the tables is tried, they keep the minimum width with twice
-# the spacing, as the tree builder's own rule had in full pass 1.
-create_ndr -name clock_spaced \
-  -width {M2 0.018 M3 0.018 M4 0.024 M5 0.024 M6 0.032 M7 0.032} \
-  -spacing {M2 0.018 M3 0.018 M4 0.024 M5 0.048 M6 0.064 M7 0.064}
-set spaced_nets 0
+# Wide wires above the leaves
+# At global route the latest registers hang on level-three nets of the
+# constants' tree that span 86 um and spend up to 41 ps in the wire, and the
+# trunk from the port buffer spends 21 ps. We give every clock net above the
+# leaves the narrowest wide width in the kit's width tables (M5 takes 0.024,
+# 0.12, 0.216 um and up, M6 and M7 0.032, 0.16 um and up) and the spacing
+# that the tables ask for at that width. Full pass 2's twice-minimum widths
+# are not in the tables, and the router could not clear the 1,641 Rect Only
+# markers that they gave (runs/full-2.rst).
+create_ndr -name clock_wide \
+  -width {M2 0.018 M3 0.018 M4 0.024 M5 0.12 M6 0.16 M7 0.16} \
+  -spacing {M2 0.018 M3 0.018 M4 0.024 M5 0.072 M6 0.072 M7 0.072}
+set wide_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
@@ -157,8 +159,8 @@ foreach net [$block getNets] {
     }
   }
   if {!$drives_register} {
-    assign_ndr -ndr clock_spaced -net [$net getName]
-    incr spaced_nets
+    assign_ndr -ndr clock_wide -net [$net getName]
+    incr wide_nets
   }
 }
-puts "Clock nets on spaced wires: $spaced_nets"
+puts "Clock nets on wide wires: $wide_nets"
