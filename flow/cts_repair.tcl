@@ -115,6 +115,126 @@ $port_buffer setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [exp
 $port_buffer setPlacementStatus PLACED
 global_connect
 
+# Registers on branch nets
+# The tree builder leaves the odd register on a net that also feeds
+# buffers, and such a net spans up to 97 by 65 um. Full pass 3 had a
+# 118 ps edge at one of them (sign-off allows 60 ps at the typical corner).
+# Each goes to the nearest leaf below the same net, through buffers only,
+# so that no register changes its gate.
+proc karoo_sinks {net} {
+  set buffers {}
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUFx* [$master getName]] || [string match ICG* [$master getName]]} {
+      lappend buffers $iterm
+    } elseif {[$master isSequential] || [$master isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  return [list $buffers $registers]
+}
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
+    continue
+  }
+  lassign [karoo_sinks $net] buffers registers
+  if {![llength $buffers] || ![llength $registers]} {
+    continue
+  }
+  set leaves {}
+  foreach iterm $buffers {
+    if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      continue
+    }
+    set out [[[$iterm getInst] findITerm Y] getNet]
+    if {$out ne "NULL"} {
+      lappend leaves {*}[karoo_leaf_nets $out]
+    }
+  }
+  foreach iterm $registers {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      continue
+    }
+    lassign [[$iterm getInst] getLocation] x y
+    set best NULL
+    set best_distance -1
+    foreach leaf $leaves {
+      lassign [[[$leaf getFirstOutput] getInst] getLocation] leaf_x leaf_y
+      set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
+      if {$best_distance < 0 || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best ne "NULL"} {
+      $iterm disconnect
+      $iterm connect $best
+      incr moved
+    }
+  }
+}
+puts "Registers moved from branch nets to leaves: $moved"
+
+# Long leaves split
+# The builder's clusters are meant to span 40 um, but some leaves come out
+# 60 um long after legalization, and their far registers saw up to 80 ps
+# edges at the typical corner in full pass 3. A leaf whose registers span
+# more than 45 um (width plus height) gets a second buffer of the same
+# size, fed from the same net, for its far half.
+set split_span 45.0
+set split 0
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  lassign [karoo_sinks $net] buffers registers
+  if {[llength $buffers] || [llength $registers] < 8} {
+    continue
+  }
+  set points {}
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend points [list $x $y $iterm]
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {$width + $height <= $split_span * $dbu} {
+    continue
+  }
+  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+  set half [expr {[llength $sorted] / 2}]
+  set near [lrange $sorted 0 [expr {$half - 1}]]
+  set far [lrange $sorted $half end]
+  set leaf [$driver getInst]
+  set name "[$leaf getName]_split"
+  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
+  set far_net [odb::dbNet_create $block "[$net getName]_split"]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $far_net
+  foreach point $far {
+    [lindex $point 2] disconnect
+    [lindex $point 2] connect $far_net
+  }
+  foreach group [list $near $far] inst [list $leaf $buffer] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  incr split
+}
+puts "Long leaves split: $split"
+global_connect
+
 # Clocks propagate from here on, and the port budgets follow the tree
 set ::clock_tree_built 1
 source $::env(KAROO_SDC)
@@ -150,15 +270,8 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getFirstOutput] eq "NULL"} {
     continue
   }
-  set drives_register 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm getIoType] eq "INPUT" && ([$master isBlock] || ([$master isSequential] && ![string match ICG* [$master getName]]))} {
-      set drives_register 1
-      break
-    }
-  }
-  if {!$drives_register} {
+  lassign [karoo_sinks $net] buffers registers
+  if {[llength $buffers]} {
     assign_ndr -ndr clock_wide -net [$net getName]
     incr wide_nets
   }
