@@ -51,28 +51,63 @@ foreach cell [get_cells -filter "ref_name == BUFx12_ASAP7_75t_SL"] {
 }
 puts "Clock buffers upsized: $upsized"
 
-# Clock skew: early leaves slowed down
-# The tree builder balances its branches on placement estimates, and once
-# routed some leaves come out well ahead of the rest. We step the leaf
-# buffers of those down in size, a size a round, while their registers
-# arrive more than the skew target before the latest register and their
-# clock pins keep a sharp edge. Only the leaves' own stage changes, so the
-# extracted parasitics stay valid.
-set clock_skew_target 60.0
-set clock_slew_ceiling 50.0
-set leaf_sizes {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f}
-set slowed [dict create]
-for {set round 0} {$round < [llength $leaf_sizes]} {incr round} {
-  set latest 0.0
-  set first 1e9
+# Leaves split
+# A leaf whose far registers see a slow edge, or whose registers are the
+# latest of the tree, gets a second buffer of its size for its far half,
+# fed from the same net. Its nets lose their extracted parasitics, and we
+# time them as wire-free until the final extraction, which is optimistic
+# by a few picoseconds on a leaf of 15 registers.
+set ::eco_nets {}
+proc karoo_split_leaf {leaf} {
+  set block [ord::get_db_block]
+  set inst [$block findInst $leaf]
+  set net [[$inst findITerm Y] getNet]
+  set points {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend points [list $x $y $iterm]
+    }
+  }
+  if {[llength $points] < 8} {
+    return 0
+  }
+  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
+  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index $axis $points]
+  set half [expr {[llength $sorted] / 2}]
+  lassign [$inst getLocation] leaf_x leaf_y
+  set near [lrange $sorted 0 [expr {$half - 1}]]
+  set far [lrange $sorted $half end]
+  if {abs([lindex $near 0 $axis] - [expr {$axis ? $leaf_y : $leaf_x}]) > abs([lindex $far end $axis] - [expr {$axis ? $leaf_y : $leaf_x}])} {
+    lassign [list $far $near] near far
+  }
+  set buffer [odb::dbInst_create $block [$inst getMaster] "${leaf}_eco"]
+  set far_net [odb::dbNet_create $block "[$net getName]_eco"]
+  $far_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
+  [$buffer findITerm Y] connect $far_net
+  foreach point $far {
+    [lindex $point 2] disconnect
+    [lindex $point 2] connect $far_net
+  }
+  set x [expr {round([tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / double([llength $far]))}]
+  set y [expr {round([tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / double([llength $far]))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  lappend ::eco_nets $net
+  return 1
+}
+
+# leaves by their registers: earliest and latest arrival, worst edge
+proc karoo_leaves {} {
   set leaves [dict create]
   foreach pin [all_registers -clock_pins -rise_clock clk] {
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
       continue
     }
-    set latest [expr {max($latest, $arrival)}]
-    set first [expr {min($first, $arrival)}]
     set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
     if {[llength $driver] != 1} {
       continue
@@ -86,6 +121,49 @@ for {set round 0} {$round < [llength $leaf_sizes]} {incr round} {
       dict set leaves $leaf [list $arrival $arrival $slew]
     }
   }
+  return $leaves
+}
+
+# Sign-off allows 60 ps at the clock pins at the typical corner, about
+# 65 ps at the slow one. The latest leaves are split while they are within
+# 10 ps of the latest register and over the 330 ps that we aim at.
+set split_slew 58.0
+set split_window 10.0
+set insertion_aim 330.0
+set leaves [karoo_leaves]
+set latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 1}]]
+set split_slow 0
+set split_late 0
+dict for {leaf figures} $leaves {
+  lassign $figures earliest last worst
+  if {![string match BUFx* [get_property [get_cells $leaf] ref_name]]} {
+    continue
+  }
+  if {$worst > $split_slew} {
+    incr split_slow [karoo_split_leaf $leaf]
+  } elseif {$latest > $insertion_aim && $last > $latest - $split_window} {
+    incr split_late [karoo_split_leaf $leaf]
+  }
+}
+set leaves [karoo_leaves]
+puts [format "Leaves split: %d for their edge, %d for their lateness; latest register %.1f ps before, %.1f ps after" \
+  $split_slow $split_late $latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 1}]]]
+
+# Clock skew: early leaves slowed down
+# The tree builder balances its branches on placement estimates, and once
+# routed some leaves come out well ahead of the rest. We step the leaf
+# buffers of those down in size, a size a round, while their registers
+# arrive more than the skew target before the latest register and their
+# clock pins keep a sharp edge. Only the leaves' own stage changes, so the
+# extracted parasitics stay valid.
+set clock_skew_target 60.0
+set clock_slew_ceiling 50.0
+set leaf_sizes {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f}
+set slowed [dict create]
+for {set round 0} {$round < [llength $leaf_sizes]} {incr round} {
+  set leaves [karoo_leaves]
+  set latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 1}]]
+  set first [tcl::mathfunc::min {*}[lmap figures [dict values $leaves] {lindex $figures 0}]]
   set resized 0
   dict for {leaf figures} $leaves {
     lassign $figures earliest last worst
@@ -136,6 +214,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::eco_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]
