@@ -124,9 +124,10 @@ project's sign-off.
 
 CI places without the timing- and routability-driven passes of global
 placement, which take 24 of its 25 minutes at this size; nothing that CI
-checks depends on them. A run of `.ci/run` on this machine at commit
-16c4c73, with the flow on seven cores that the function checks shared, took
-28 minutes (20 of them the flow), against an aim of 20.
+checks depends on them. CI's own run of commit 07ed3bb passed in 1,242 s
+(20.7 minutes), against an aim of 20. A run of `.ci/run` on this machine at
+commit 16c4c73, with the flow on seven cores that the function checks
+shared, took 28 minutes.
 
 ## Known weaknesses
 
