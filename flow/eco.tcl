@@ -124,6 +124,66 @@ proc karoo_leaves {} {
   return $leaves
 }
 
+# Clock skew: early leaves slowed down
+# The tree builder balances its branches on placement estimates, and once
+# routed some leaves come out well ahead of the rest. We step the leaf
+# buffers of those down in size, a size a round, while their registers
+# arrive more than the skew target before the latest register and their
+# clock pins keep a sharp edge. A smaller leaf also unloads its parent, so
+# that its neighbours arrive earlier. In full pass 4 the skew rose from
+# 77.8 to 85.1 ps and back over nine rounds, so a round that does not lower
+# the skew is undone and ends the step. Only the leaves' own stage changes,
+# so the extracted parasitics stay valid.
+proc karoo_skew {leaves} {
+  set latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 1}]]
+  set first [tcl::mathfunc::min {*}[lmap figures [dict values $leaves] {lindex $figures 0}]]
+  return [list $first $latest [expr {$latest - $first}]]
+}
+set clock_skew_target 60.0
+set clock_slew_ceiling 50.0
+set leaf_sizes {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f}
+set slowed [dict create]
+set leaves [karoo_leaves]
+lassign [karoo_skew $leaves] first latest skew
+for {set round 0} {$round < [llength $leaf_sizes]} {incr round} {
+  set changes {}
+  dict for {leaf figures} $leaves {
+    lassign $figures earliest last worst
+    set master [get_property [get_cells $leaf] ref_name]
+    regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_SL$} $master -> size
+    set index [lsearch -exact $leaf_sizes [expr {[info exists size] ? $size : ""}]]
+    unset -nocomplain size
+    if {$index < 0 || $index == [llength $leaf_sizes] - 1} {
+      continue
+    }
+    if {$earliest > $latest - $clock_skew_target || $worst > $clock_slew_ceiling} {
+      continue
+    }
+    replace_cell [get_cells $leaf] "[lindex $leaf_sizes [expr {$index + 1}]]_ASAP7_75t_SL"
+    lappend changes $leaf $master
+  }
+  if {![llength $changes]} {
+    break
+  }
+  set trial [karoo_leaves]
+  lassign [karoo_skew $trial] trial_first trial_latest trial_skew
+  puts [format "Clock skew round %d: %d leaves down a size, skew %.1f ps to %.1f ps (registers from %.1f to %.1f ps)" \
+    $round [expr {[llength $changes] / 2}] $skew $trial_skew $trial_first $trial_latest]
+  if {$trial_skew >= $skew - 0.5} {
+    foreach {leaf master} $changes {
+      replace_cell [get_cells $leaf] $master
+    }
+    puts "Clock skew round $round undone"
+    break
+  }
+  foreach {leaf master} $changes {
+    dict incr slowed $leaf
+  }
+  set leaves $trial
+  lassign [list $trial_first $trial_latest $trial_skew] first latest skew
+}
+puts [format "Clock leaves slowed: %d, skew %.1f ps" [dict size $slowed] $skew]
+
 # Sign-off allows 60 ps at the clock pins at the typical corner, about
 # 65 ps at the slow one. The latest leaves are split while they are within
 # 10 ps of the latest register and over the 330 ps that we aim at.
@@ -149,45 +209,6 @@ set leaves [karoo_leaves]
 puts [format "Leaves split: %d for their edge, %d for their lateness; latest register %.1f ps before, %.1f ps after" \
   $split_slow $split_late $latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 1}]]]
 
-# Clock skew: early leaves slowed down
-# The tree builder balances its branches on placement estimates, and once
-# routed some leaves come out well ahead of the rest. We step the leaf
-# buffers of those down in size, a size a round, while their registers
-# arrive more than the skew target before the latest register and their
-# clock pins keep a sharp edge. Only the leaves' own stage changes, so the
-# extracted parasitics stay valid.
-set clock_skew_target 60.0
-set clock_slew_ceiling 50.0
-set leaf_sizes {BUFx24 BUFx16f BUFx12f BUFx12 BUFx10 BUFx8 BUFx6f BUFx5 BUFx4f}
-set slowed [dict create]
-for {set round 0} {$round < [llength $leaf_sizes]} {incr round} {
-  set leaves [karoo_leaves]
-  set latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 1}]]
-  set first [tcl::mathfunc::min {*}[lmap figures [dict values $leaves] {lindex $figures 0}]]
-  set resized 0
-  dict for {leaf figures} $leaves {
-    lassign $figures earliest last worst
-    set master [get_property [get_cells $leaf] ref_name]
-    regexp {^(BUFx[0-9a-z]+)_ASAP7_75t_SL$} $master -> size
-    set index [lsearch -exact $leaf_sizes [expr {[info exists size] ? $size : ""}]]
-    unset -nocomplain size
-    if {$index < 0 || $index == [llength $leaf_sizes] - 1} {
-      continue
-    }
-    if {$earliest > $latest - $clock_skew_target || $worst > $clock_slew_ceiling} {
-      continue
-    }
-    replace_cell [get_cells $leaf] "[lindex $leaf_sizes [expr {$index + 1}]]_ASAP7_75t_SL"
-    dict incr slowed $leaf
-    incr resized
-  }
-  puts [format "Clock skew round %d: registers from %.1f to %.1f ps, skew %.1f ps, %d leaves down a size" \
-    $round $first $latest [expr {$latest - $first}] $resized]
-  if {!$resized} {
-    break
-  }
-}
-puts "Clock leaves slowed: [dict size $slowed]"
 
 # The port budgets count from the mean clock arrival, which the clock
 # changes moved, so the constraints are read again before repair
