@@ -218,7 +218,25 @@ set_propagated_clock [all_clocks]
 repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
+# Only new and resized cells move
+# In full pass 4 the legalizer moved a register to make room for hold
+# buffers, and the router found no access point on its scan enable pin
+# between the old wires around it (DRT-1231). Unchanged cells are locked
+# while new ones are legalized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] \
+      && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+puts "Cells held in place: [llength $locked]"
 check_placement -verbose
 
 # Wires of every net that touches a changed, moved or new cell go
