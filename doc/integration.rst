@@ -32,8 +32,9 @@ timed the block in R0, and the edges named in these notes are those of R0. An
 instance that the top mirrors or rotates carries its pins and supply straps
 to the matching edges.
 
-The abstract now in ``views/`` is still that of full pass 1, whose die was
-239.76 by 150.66 um. The release's abstract has the outline above.
+The abstract now in ``views/`` comes from full pass 4's routed database,
+in the outline above. The release's abstract will come from the signed-off
+database.
 
 Pins
 ====
@@ -68,9 +69,8 @@ edge the scan ports, the ring, ``clk`` and ``rst_n`` follow each other from
 west to east, all west of the block buffers. ``clk`` sits on the M5 track
 nearest the plan's x of 65 um, stretched.
 
-We read the committed abstract, which comes from full pass 1's layout, only
-for the layers and the sides, and it agrees with the table. Its positions
-belong to the old outline.
+The committed abstract, from full pass 4's layout, has its pins on these
+layers and sides. We read it for those and not pin by pin.
 
 Supply
 ======
@@ -80,14 +80,13 @@ to north across the core, 1.6 um wide, with 1.6 um between a ``VDD`` strap and
 its ``VSS`` neighbour, and each net repeats every 10.8 um. The top's grid
 joins them on M9. Below M9 the block has its own grid, with M1 and M2 rails,
 straps on M5 to M7 and a mesh on M8. The abstract obstructs M8 over the whole
-die, so the top makes no supply connection there. The committed abstract
-still shows full pass 1's grid, whose M9 straps stood at a 20 um pitch, and
-the release's LEF gives the straps of the new grid.
+die, so the top makes no supply connection there.
 
 The specification allows a static IR drop of 3% a rail, 21 mV at 0.7 V (the
 block plan, Power grid). The drops at the two levels add, so the limit is
 shared between the top and the block. The block's own drop, measured from its
-M9 pins, is its share (see the release run in the README). The top must keep
+M9 pins, is its share. Sign-off measured 0.98% (6.9 mV) on full pass 4's
+routed database, so the top has about 2% left. The top must keep
 its drop from its supply to the block's M9 straps within 3% less that share.
 The block's analysis adds 2 mW of static power for each ``fakeram_256x64``
 and 1.2 mW for each register file to the macros' own power, as the
@@ -121,25 +120,25 @@ within 55.6 ps by sign-off's check, and this spread is the skew that the
 front end and the demapper see across the block's ports.
 
 The release's figures for insertion delay, skew and the port registers'
-spread come from the release run (see the release run in the README) and
-from the release's Liberty models. Until then, the committed models, written
-from full pass 1's ECO database, carry these clock tree paths, which are the
-earliest and the latest arrival at the block's registers.
+spread will come from the release run and its Liberty models. The committed
+models, written from full pass 4's routed database before its ECO, carry
+these clock tree paths (rising edge), which are the earliest and the latest
+arrival at the block's registers.
 
 ========= ============== ============== ================== ==================
 corner    ``clk``        ``clk``        ``ring_clk``       ``ring_clk``
           earliest, ps   latest, ps     earliest, ps       latest, ps
 ========= ============== ============== ================== ==================
-slow      245.0          324.8          63.5               71.5
-typical   191.5          268.3          51.6               58.3
-fast      161.5          238.3          44.9               51.1
+slow      223.4          303.0          66.5               79.5
+typical   180.0          254.1          55.7               67.7
+fast      157.6          230.7          50.3               62.1
 ========= ============== ============== ================== ==================
 
-On the same database our clock check measured 351.7 ps of insertion delay
-and 77.5 ps of skew at the slow corner, and 255.0 and 74.9 ps at the fast
-corner (run record "Full pass 1 ECO: the routed database mended", Own
-checks). In full pass 1 every register on a port path lay within 45 ps of the
-mean arrival at every corner.
+On the same database our clock check measured 328.9 ps of insertion delay
+and 72.8 ps of skew at the slow corner, and 247.1 and 70.0 ps at the fast
+corner, with the SDC's derates, which the models leave out (run record
+"Full pass 4", Sign-off of the routed database). Sign-off put every
+register on a port path within 34.8 ps of the mean arrival.
 
 Balancing at the top
 --------------------
@@ -166,30 +165,33 @@ less flat, with the SDC's derates applied on the flat side.
 =============================================== ================ ================ ================
 arc                                             slow, ps         typical, ps      fast, ps
 =============================================== ================ ================ ================
-input setup check (``coef_``)                   -33.3            -23.8            -18.6
-input hold check (``scan_in`` on ``clk``)       -25.8            -19.9            -16.8
-latest clock arrival                            -16.2            -13.4            -11.9
-earliest clock arrival                          +12.3            +9.6             +8.1
-late output (``sym1_``)                         +17.3            +11.3            +7.9
-early output, ``sym0_``                         +30.8            +22.8            +17.4
-early output, ``sym1_``                         +31.5            +21.0            +15.5
-early output, ``coef_ready``                    +148.5           +116.8           +100.3
-early output, ``ring_out``                      +20.9            +14.3            +11.2
-early output, ``scan_out`` on ``clk``           +34.7            +24.2            +18.0
-early output, ``scan_out[8]``                   +18.3            +12.9            +9.7
+input setup check (``coef_``)                   -32.1            -23.6            -19.1
+input hold check (``smp_``)                     -23.9            -18.1            -15.1
+latest clock arrival                            -15.1            -12.7            -11.5
+earliest clock arrival                          +11.2            +9.0             +7.9
+late output (``sym1_``)                         +17.2            +11.3            +7.9
+early output, ``sym0_``                         +34.7            +25.7            +20.2
+early output, ``sym1_``                         +30.6            +22.3            +17.2
+early output, ``coef_ready``                    +123.8           +94.8            +82.2
+early output, ``ring_out``                      +22.3            +15.8            +12.8
+early output, ``scan_out`` on ``clk``           +34.9            +24.8            +19.5
+early output, ``scan_out[8]``                   +20.1            +14.7            +11.8
 =============================================== ================ ================ ================
+
+The figures are those of the committed models, from full pass 4's routed
+database before its ECO (``make views-compare`` on that database).
 
 The models carry no OCV derates, because ``write_timing_model`` leaves them
 out. Without derates the setup, hold and latency figures agree exactly, so
 those differences are the block's 5% and 10% derates. The model therefore
-asks up to 33.3 ps too little setup and 25.8 ps too little hold at the
+asks up to 32.1 ps too little setup and 23.9 ps too little hold at the
 inputs. The late outputs are pessimistic and safe.
 
 Output hold in the model is optimistic. The model holds only the late
 clock-to-output and gives it for early paths too, so its earliest output
-change comes later than the real one, by 30.8 and 31.5 ps on the two lanes and
-148.5 ps on ``coef_ready`` at the slow corner. The difference stays without
-derates (156.3 ps on ``coef_ready`` at the slow corner). ``coef_ready`` is the
+change comes later than the real one, by 34.7 and 30.6 ps on the two lanes and
+123.8 ps on ``coef_ready`` at the slow corner. The difference stays without
+derates (130.3 ps on ``coef_ready`` at the slow corner). ``coef_ready`` is the
 one output that does not come straight from a register, since it is gated by
 the core reset synchronizer. The top should check hold on every path from the
 block's outputs with flat timing, that is the release netlist and SPEF with
@@ -247,7 +249,7 @@ Every flop but the four reset synchronizer cells is a scan flop. Chains 0 to
 7 run on ``clk`` through eight bands of equal count from west to east and
 snake north and south, so that both ends of each chain sit near the scan pins
 on the south edge. Chain 8 holds the ``ring_clk`` flops (the block plan,
-Scan). The lengths below are those of full pass 1's scan report, and the
+Scan). The lengths below are those of full pass 4's scan report, and the
 release's scan report gives its own.
 
 ======== ============ ================= ================== ======= ===========
@@ -321,7 +323,7 @@ Power
 =====
 
 On the bench's sustained workload at the typical corner, sign-off's power
-check gave 55.6 mW for full pass 1, of which 37.4 mW are the ten macros. The
+check gave 57.9 mW for full pass 4, of which 37.4 mW are the ten macros. The
 kit has only typical views of the ``fakeram`` and ``fakeregfile`` macros, so
 the macro share and every total that includes it are estimates. The release
 run's figure is in the README. The top carries two instances and budgets for
