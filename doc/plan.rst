@@ -539,37 +539,52 @@ to 30 sinks within 40 um, and balances the branches with delay buffers
 ahead of the ungated tree and the lighter gates. A macro clock pin loads as
 much as 25 flops, so the macros are taken off the clock net before the tree
 is built, and each then gets a BUFx24 of its own, fed from the net that
-feeds its nearest register leaf. Every clock net above the leaves gets
-twice the minimum spacing on M5 to M7. Full pass 2 also gave them twice the
-minimum width, which the kit's width tables do not allow (M5 takes 0.024,
-0.12, 0.216 um and up, M6 and M7 0.032, 0.16 um and up), and its detailed
-routing could not clear the markers on them. A width from the tables is the
-next trial. Timing is repaired at both corners
-after the tree, with the SDC read again so that the port budgets follow the
-measured mean arrival. The routed-database ECO then steps early leaf
-buffers down in size toward a skew of 60 ps.
+feeds its nearest register leaf.
 
-Full pass 2 built the tree below. Arrivals are at the slow corner with
-placement estimates, after the repair that follows the tree, along the
+Three steps follow the builder, all in the tree hook. The builder leaves
+the odd register on a branch net (two in full pass 4), and such a net spans
+up to 97 by 65 um, so each of these registers moves to the nearest leaf
+below the same net. A leaf whose registers span more than 45 um (width plus
+height) gets a second buffer for its far half. In full pass 4, 28 leaves
+were split, and with the wide wires below, the clock pins over 60 ps at the
+typical corner fell from 21 in full pass 3 to 1 at global route. Every net that feeds a buffer or a gate is routed wide,
+0.12 um on M5 and 0.16 um on M6 and M7 with 0.072 um spacing, the narrowest
+wide widths in the kit's width tables. Full pass 2 tried twice the minimum
+width, which the tables do not allow, and its detailed routing could not
+clear the markers on those nets. Timing is repaired at both corners after
+the tree, with the SDC read again so that the port budgets follow the
+measured mean arrival. The routed-database ECO then splits any leaf that
+still has a slow edge, splits the latest leaves while insertion is over
+330 ps, and steps early leaf buffers down in size toward a skew of 60 ps.
+
+Full pass 4 built the tree below. Arrivals are at the slow corner with
+global-route parasitics, after the repair at global route, along the
 latest branch of each kind.
 
 ================================ ============= ==================================
 level                            arrival, ps   stage
 ================================ ============= ==================================
-``clkbuf_port_clk`` (BUFx24)     32            pin to the port buffer
-root (BUFx24)                    89            trunk to the die center
-first split (BUFx24)             120           a quarter of the die
-delay buffers (ungated, some     146 to 220    one to four of about 25 ps
+``clkbuf_port_clk`` (BUFx24)     34            pin to the port buffer
+root (BUFx24)                    71            trunk to the die center
+first split (BUFx24)             100 to 103    a quarter of the die
+delay buffers (ungated, some     65 to 200     one to four of about 25 ps
 gates)
-clock gate (ICGx3)               151 to 246    the gate and its wire
-gate's root, two levels          177 to 275    30 to 35 ps a level
-leaf (BUFx24)                    250 to 331    40 to 90 ps
+clock gate (ICGx3)               127 to 225    the gate and its wire
+gate's root (BUFx24)             154 to 255    27 to 30 ps
+levels one to three (BUFx24)     184 to 245    30 to 35 ps a level, up to
+                                               16 ps of it wire
+leaf (BUFx24)                    264 to 295    35 to 61 ps with the wire
+                                               ahead of it
+register clock pins              222 to 306    up to 12 ps of leaf wire
 ================================ ============= ==================================
 
-Insertion was 335 ps and skew 78 ps with placement estimates, 340 and
-102 ps with global-route parasitics, which do not see the wider wires. The
-latest registers sit on an ungated leaf at the end of a level-two net that
-spans 97 by 65 um, so its 78 um branch costs about 90 ps.
+With global-route parasitics, insertion was 305.6 ps and skew 51.6 ps,
+against 350.7 and 94.4 ps for the same placement with the minimum-width
+nets (full pass 3). The wide wires took the trunk's wire delay from 21 to
+8 ps and the constants' level-three nets from 41 to 16 ps. Routed and
+extracted, the tree of full pass 4 measures 328.9 ps of insertion and
+72.8 ps of skew at the slow corner and 247.1 and 70.0 ps at the fast one,
+in both modes, with one clock pin at 63.4 ps at the typical corner.
 
 Timing budget
 =============

@@ -20,6 +20,8 @@ full-1     2b3af25   route  -2.4     -0.002    -0.6      none       180    15,11
 full-1-eco ff23f31   eco    -2.7     -0.003    -1.0      none       180    15,120   full-1-eco.rst
 cts-3      16c4c73   cts    +10.7    0.00      n/r       n/a        n/a    n/r      cts-trials.rst
 full-2     16c4c73   grt    +10.0    0.00      +10.0     none       n/a    n/r      full-2.rst
+full-3     3a6813c   grt    +10.1    0.00      +10.0     none       n/a    n/r      full-2.rst
+full-4     e8f77b5   route  -6.7     -0.019    -18.5     none       0      15,297   full-4.rst
 ========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
 
 Up to trial 5, hold is the fast corner's total (TNS) before the tree, in ps,
@@ -27,6 +29,6 @@ where it was read (n/r where it was not), and overflow is the global
 placer's. From full pass 1, every figure is sign-off's on the routed
 database with extracted parasitics and propagated clocks: setup at the slow
 corner, hold as the worst slack at the fast corner, overflow the global
-router's, DRC the deck's markers, and area sign-off's cell area. The cts
-and full-2 rows give the flow's own slack after its repair at that stage,
+router's, DRC the deck's markers, and area sign-off's cell area. The cts,
+full-2 and full-3 rows give the flow's own slack after its repair at that stage,
 with placement or global-route estimates.

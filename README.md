@@ -9,69 +9,66 @@ engines that cancel eight postcursor taps and stream one soft symbol per
 cycle each. It is one flat hardened block, `karoo_fde`, on ASAP7 at 900 MHz
 with the approved cell list and ten SRAM macros.
 
-![Routed karoo_fde, full pass 1](runs/full-1-route.png)
+![Routed karoo_fde, full pass 4](runs/full-4-route.png)
 
-The routed block of full pass 1: the transforms' register files and the
+The routed block of full pass 4: the transforms' register files and the
 coefficient RAM on the north edge, the block buffers on the south edge, the
 engines east of them. The picture is from `make layout-image`.
 
 ## Status
 
 The block is **not signed off**, and release 1.0 has not been made. The
-figures in the table are sign-off's and our own checks' on full pass 1 after
-its scripted ECO (flow of commit ff23f31 on the RTL frozen at commit
-ce5cf29, `runs/full-1-eco.rst`), the best routed database so far, unless
-the source column names another run. That run ended SIGNOFF OPEN with 23
-checks passed; slack, clocks, electrical, ir and drc stay open under rows of
-`signoff/pending`.
+figures in the table are sign-off's and our own checks' on full pass 4 as
+routed, before its ECO (`runs/full-4.rst`), unless the source column names
+another run. Full pass 4 was built by `make signoff` from a clean checkout:
+placement at commit 07ed3bb and the tree, routing and finish with the flow
+of commit e8f77b5 (the RTL frozen at commit ce5cf29). Its sign-off ended
+SIGNOFF FAIL with 22 checks passed. Setup, hold, data slew and one clock
+pin's slew stay open under rows of `signoff/pending`. The `rebuilt` check
+failed in that run only because the views were written after it, and
+passes against the views now committed.
 
-Full pass 2 (flow of commit 16c4c73, `runs/full-2.rst`) takes the frozen
-53% outline, a new supply grid, a new clock tree and a slew repair margin.
-Its grid gives 0.82% of static drop at placement against 3.78% for full
-pass 1's, and its tree 335 ps of insertion delay against 350 ps at the
-placement estimate. Its detailed routing did not converge: we
-stopped it with 663 markers left, every one a Rect Only marker on a clock
-net that our hook had widened to a width the kit's width tables do not
-allow. The hook now only spaces those nets, and the pass has no sign-off
-run. Taken again from its placement with that hook, the tree reached global
-routing with no overflow, +10.1 ps of setup and +10.0 ps of hold, and
-350.7 ps of insertion and 94.4 ps of skew with global-route parasitics; its
-detailed routing began from 51,521 markers, as full pass 1's did, and was
-not finished at this commit.
+The pass closed the classes that full pass 1 left open in the grid and the
+tree. Static drop is 0.98% against 3%, the deck shows no marker beyond a
+stock block's, and `clk` measures 328.9 ps of insertion delay and 72.8 ps
+of skew at the slow corner, against 350 and 80 ps, with every clock pin but
+one under 60 ps. The remaining misses are small, and the scripted ECO is
+written to repair them, but it stopped twice in its detailed routing on
+one register's scan enable pin (DRT-1231), whose cause is not yet found.
 
-What is closed: function, bench, coverage and mutants (every mutant of both
-draws caught since the lane-flag test), equivalence, gate-level simulation,
-LVS, routing, antennas, power, the constraint checks in both modes, the
-approved cells and SLVT share, the floorplan targets, scan shift through
-all nine chains, the four-state reset, and review finding D-1, which now
-has its test. What is open: the rows of `signoff/pending` below, the
-sign-off of full pass 2, and release 1.0 with its views.
+What is closed: function, bench, coverage and mutants, equivalence,
+gate-level simulation, LVS, routing, power, static IR drop, DRC, the
+constraint checks in both modes, the approved cells and SLVT share, the
+floorplan targets, insertion delay and skew at every corner and mode, scan
+shift through all nine chains, the four-state reset, and review finding
+D-1. What is open: the rows of `signoff/pending`, the ECO's routing stop,
+and release 1.0.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns, 35 ps setup and 8 ps hold uncertainty, 5% OCV | setup -2.7 ps on one input path (SS), hold -1.0 ps on one scan path (FF); every other endpoint met in both modes at SS, TT and FF | `signoff run`, full pass 1 ECO |
-| throughput | one block per 256 cycles | 256.00 cycles a block | bench `case=workload` |
-| bench | self-checking, every run passes | 12 of 12 runs pass, bit-exact with the model, and on both netlists (gatesim) | `signoff run`, full pass 1 ECO |
-| coverage | 90% of lines and branches | 99.8% and 99.9% | `signoff run --only coverage`, commit f231df6 |
-| mutants | 26 of 30 and 14 of 20 caught | 30 of 30 and 20 of 20 | `signoff run --only mutants`, commit f231df6 |
-| equivalence | routed netlist equal to synthesis and RTL | proved | `signoff run` (equiv, rtl), full pass 1 ECO |
-| four-state reset | no control output unknown after reset | passes | `tests/reset_x/run.sh` |
+| core clock | 1.111 ns, 35 ps setup and 8 ps hold uncertainty, 5% OCV | setup -6.7 ps on 7 endpoints (SS, func), hold -18.5 ps on 39 endpoints (FF) and -3.7 ps on 2 (TT); shift mode setup +950 ps. Missed | `signoff run`, full pass 4 |
+| throughput | one block per 256 cycles | 256.00 cycles a block | `signoff run` (goals), full pass 4 |
+| bench | self-checking, every run passes | every run passes, bit-exact with the model, and on both netlists (gatesim) | `signoff run`, full pass 4 |
+| coverage | 90% of lines and branches | 99.8% and 99.9% | `signoff run`, full pass 4 |
+| mutants | 26 of 30 and 14 of 20 caught | every mutant of both draws caught | `signoff run`, full pass 4 |
+| equivalence | routed netlist equal to synthesis and RTL | proved | `signoff run` (equiv, rtl), full pass 4 |
+| four-state reset | no control output unknown after reset | passes | `make reset-x` |
 | ring configuration take (D-1) | neither mixed value taken | 19 of 19 checks pass; a one-sample ring fails 18 | `make ring-bench` |
-| approved cells | no instance off the list | passes, 125,416 instances of 222 cells | `make cells-check-final`, full pass 1 ECO |
-| SLVT share | at most 35% of cells | 0.7% (clock tree), no SLVT flop | `make check-floorplan-final`, full pass 1 ECO |
-| outline | 36,330 to 36,600 um2 die, about 1.6:1 | 241.056 by 151.47 um die (36,513 um2), 238.896 by 149.31 um core; full pass 1 was built in the earlier 237.6 by 148.5 um core | flow settings, floorplan check in CI |
-| utilization | 53% at RTL freeze | 52.9% at the floorplan (full pass 2), 53.7% placed | floorplan log of full pass 2; CI's floorplan check |
-| insertion delay and skew | at most 350 ps and 80 ps | `clk` 351.7 ps and 77.5 ps at SS, 255.0 and 74.9 ps at FF, the same in shift; `ring_clk` 100.2 and 4.0 ps. Insertion missed by 1.7 ps | `make clock-tree`, full pass 1 ECO |
-| port registers | within 55.6 ps of the mean arrival (sign-off) | within 50 ps at every corner | `signoff run` (clocks), full pass 1 ECO |
-| clock-pin slew | 60 ps at TT (sign-off) | 84.1 ps at 16 pins. Missed | `signoff run` (clocks), full pass 1 ECO |
-| data slew | Liberty's 320 ps | 325 ps at 2 pins. Missed | `signoff run` (electrical), full pass 1 ECO |
-| port budgets | `smp_` 450, `sym` 500, `coef_` 560 ps, ring 4 ns | in the SDC from the mean arrival; output paths +189 ps at SS | `signoff run` (sdc, slack), full pass 1 ECO |
-| routing layers | signals M2 to M7, M8 and M9 for power | nothing above M7, no opens, shorts or router markers | `signoff run` (routing), full pass 1 ECO |
-| scan | 8 chains on `clk`, 1 on `ring_clk` | 9 chains shift through the routed netlist | `make scan-shift-final`, full pass 1 ECO |
-| power | none given | 55.7 mW at TT on the workload, 37.4 mW of it the macros (an estimate on typical-only macro models) | `signoff run` (power), full pass 1 ECO |
-| static IR drop | at most 3% a rail | 3.45% on VDD and 3.12% on VSS. Missed; 0.82% and 0.89% at placement on full pass 2's grid | `signoff run` (ir), full pass 1 ECO; `make ir-place`, full pass 2 |
-| DRC | clean | 180 markers in full pass 1's supply via stacks. Missed; full pass 2's grid has no such stack | `signoff run` (drc), full pass 1 ECO |
-| LVS, antennas | clean | clean | `signoff run` (lvs, antenna), full pass 1 ECO |
+| approved cells | no instance off the list | passes, 125,799 instances of 227 cells | `make cells-check-final`, full pass 4 |
+| SLVT share | at most 35% of cells | 0.8%, no SLVT flop | `make check-floorplan-final`, full pass 4 |
+| outline | 36,330 to 36,600 um2 die, about 1.6:1 | 241.056 by 151.47 um die (36,513 um2), 238.896 by 149.31 um core | `signoff run` (size), full pass 4 |
+| utilization | 53% at RTL freeze | 52.9% at the floorplan, 54.7% routed | floorplan log; `make check-floorplan-final`, full pass 4 |
+| insertion delay and skew | at most 350 ps and 80 ps | `clk` 328.9 ps and 72.8 ps at SS, 247.1 and 70.0 ps at FF, the same in shift; `ring_clk` 111.7 and 8.2 ps | `make clock-tree`, full pass 4 |
+| port registers | within 55.6 ps of the mean arrival (sign-off) | within 34.8 ps | `signoff run` (clocks), full pass 4 |
+| clock-pin slew | 60 ps at TT (sign-off) | 63.4 ps at 1 of 14,991 pins. Missed | `signoff run` (clocks), full pass 4 |
+| data slew | Liberty's 320 ps | 325.3 ps at 24 pins at FF, met at SS. Missed | `signoff run` (electrical), full pass 4 |
+| port budgets | `smp_` 450, `sym` 500, `coef_` 560 ps, ring 4 ns | in the SDC from the mean arrival | `signoff run` (sdc, constrained), full pass 4 |
+| routing layers | signals M2 to M7, M8 and M9 for power | nothing above M7, no opens, shorts or router markers | `signoff run` (routing), full pass 4 |
+| scan | 8 chains on `clk`, 1 on `ring_clk` | 9 chains shift through the routed netlist | `make scan-shift-final`, full pass 4 |
+| power | none given | 57.9 mW at TT on the workload, 37.4 mW of it the macros (an estimate on typical-only macro models) | `signoff run` (power), full pass 4 |
+| static IR drop | at most 3% a rail | 0.98% (6.9 mV) | `signoff run` (ir), full pass 4 |
+| DRC | clean | no marker beyond the 18 rules that stock blocks break too | `signoff run` (drc), full pass 4 |
+| LVS | clean | clean | `signoff run` (lvs), full pass 4 |
 
 The RTL is frozen at commit ce5cf29, and the outline is fixed at a core of
 238.896 by 149.31 um, 53% of the scan-inserted netlist (`doc/plan.rst`, RTL
@@ -80,11 +77,11 @@ freeze).
 ## Release
 
 No release has been made. The hand-off views in `views/` (LEF abstract and
-timing models at the slow, typical and fast corners) and the integration
-notes in `doc/integration.rst` were written by `make views` from full pass
-1's ECO database, in its outline of 237.6 by 148.5 um, and are not the
-release's. `signoff run` compares them with the views of the database it
-signs (`[[rebuilt]]`), so they are rebuilt with the next layout.
+timing models at the slow, typical and fast corners) were written by `make
+views-build` from full pass 4's routed database before its ECO, and pass
+sign-off's `[[rebuilt]]` check against it. The integration notes in
+`doc/integration.rst` still give full pass 1's figures where they name
+them.
 
 ## Repository
 
@@ -145,15 +142,20 @@ shared, took 28 minutes.
 - OpenSTA drops the kit ICG's only rising arc when `SE` is held at 1, so in
   the shift mode our clock check leaves the gates' test pins unknown to
   measure the arrivals. The flow leaves `scan_en` free for the same reason.
-- Full pass 2's wide clock nets broke the kit's width tables, and its
-  routing never converged (`runs/full-2.rst`). The clock tree that replaces
-  them, with spacing only, has not been built or measured yet, so full
-  pass 2's clock figures at placement and global route rest on wires that
-  cannot be drawn.
+- The ECO's detailed routing stops with DRT-1231 (no access point) on one
+  register's scan enable pin, with or without the legalizer moving cells
+  (`runs/full-4.rst`). Until that is found, the routed database before the
+  ECO is the best one, and its setup, hold and slew misses stay open.
+- The ECO times a split leaf's nets without wire until the final
+  extraction, a few picoseconds optimistic for their registers.
+- The leaf split is written twice, in the tree hook and in the ECO; it
+  becomes one shared procedure with the next run of the tree stage.
 - The timing models carry no OCV derate (`write_timing_model` drops it),
-  and their output hold uses the late clock-to-output, 31 ps optimistic on
-  the symbol lanes and 149 ps on `coef_ready` at the slow corner
+  and their output hold uses the late clock-to-output, 35 ps optimistic on
+  the symbol lanes and 124 ps on `coef_ready` at the slow corner
   (`doc/integration.rst`).
-- The ECO's skew step only slows early leaves; it cannot speed up a late
-  one, since the tree's buffers are already BUFx24.
+- The ECO's skew step only slows early leaves. A smaller leaf unloads its
+  parent and brings its neighbours earlier, so on full pass 4 its first
+  round raised the skew and was undone; shifting whole gate domains at
+  their root buffers is the better handle, and is not written yet.
 - Gate cloning was tried and left off (`runs/cts-trials.rst`).
