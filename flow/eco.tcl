@@ -219,10 +219,10 @@ repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 # Only new and resized cells move
-# In full pass 4 the legalizer moved a register to make room for hold
-# buffers, and the router found no access point on its scan enable pin
-# between the old wires around it (DRT-1231). Unchanged cells are locked
-# while new ones are legalized.
+# Unchanged cells are locked while new ones are legalized, so that routed
+# cells keep their wires. In full pass 4 that halved the nets routed again
+# (1,184 against 2,517). It did not cure the router's stop there, with no
+# access point on one register's scan enable pin (DRT-1231).
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
