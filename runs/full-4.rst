@@ -136,12 +136,19 @@ Third ECO
 The third ECO (commit e23b989) held 125,751 unchanged cells in place and
 routed 1,184 nets again, against 2,517 in the second, and stopped at the
 same pin at the same point of its 0th iteration. The register had not
-moved, so the cause is not the legalizer. We did not find it in this
-session: reading the cells and wires around that pin in the ECO's database
-is the next step, together with the remedy that ``signoff help closing``
-gives for this error (destroying the wires of the nets at the failing pin
-and routing again). With the session's time spent, the routed database
-before the ECO went to sign-off as it is.
+moved, so the cause is not the legalizer. We ran the ECO again up to its
+routing and read the pin's net: ``net14947``, a branch of the scan enable
+tree driven by the placement buffer ``place14957``, with 53 scan enable
+pins across inverse stages 4, 6 and 8. We did not get as far as the cells
+and wires around the pin itself, and the cause is not found. A likely one,
+not yet shown, is that hold repair, which sees the scan enable paths because
+the flow leaves ``scan_en`` free, changed this net, so that its whole wire
+was destroyed and all 53 pins had to find access again between wires that
+the ECO kept. Holding the scan enable tree out of the ECO's repair, and the
+remedy that ``signoff help closing`` gives for this error (destroying the
+wires of the nets around the failing pin and routing again), are the next
+trials. With the session's time spent, the routed database before the ECO
+went to sign-off as it is.
 
 Sign-off of the routed database
 ===============================
