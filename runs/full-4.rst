@@ -17,7 +17,7 @@ leaves at the minimum width and twice the spacing. It reached global
 routing with no overflow, +10.1 ps of setup and +10.0 ps of hold after
 repair, and 350.7 ps of insertion and 94.4 ps of skew at the slow corner
 with global-route parasitics. Its detailed routing was stopped in the 1st
-iteration when the previous session ended, and was not taken up again,
+iteration when its machine time ran out, and was not taken up again,
 since its tree was already over the 350 ps limit before routing. Its
 global-route database served to find where the tree loses time.
 
@@ -147,7 +147,7 @@ was destroyed and all 53 pins had to find access again between wires that
 the ECO kept. Holding the scan enable tree out of the ECO's repair, and the
 remedy that ``signoff help closing`` gives for this error (destroying the
 wires of the nets around the failing pin and routing again), are the next
-trials. With the session's time spent, the routed database before the ECO
+trials. With no time left for another ECO, the routed database before the ECO
 went to sign-off as it is.
 
 Sign-off of the routed database
