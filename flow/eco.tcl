@@ -219,10 +219,8 @@ repair_design
 repair_timing -setup -setup_margin 10
 repair_timing -hold -hold_margin 10
 # Only new and resized cells move
-# Unchanged cells are locked while new ones are legalized, so that routed
-# cells keep their wires. In full pass 4 that halved the nets routed again
-# (1,184 against 2,517). It did not cure the router's stop there, with no
-# access point on one register's scan enable pin (DRT-1231).
+# Unchanged cells are locked while new ones are legalized, so that the
+# guides of the routed nets stay where the first routing put them.
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -239,7 +237,7 @@ foreach inst $locked {
 puts "Cells held in place: [llength $locked]"
 check_placement -verbose
 
-# Wires of every net that touches a changed, moved or new cell go
+# Nets that touch a changed, moved or new cell
 set after [cell_state]
 set touched [dict create]
 foreach inst [$block getInsts] {
@@ -257,14 +255,27 @@ foreach inst [$block getInsts] {
 foreach net $::eco_nets {
   dict set touched [$net getName] $net
 }
-foreach net [dict values $touched] {
+puts "ECO: [dict size $touched] nets touched"
+global_route -end_incremental
+
+# Every signal wire goes and the guides stay. Routing only the touched
+# nets stopped twice in full pass 4 with DRT-1231 on a scan enable pin
+# whose register, net and neighbours within 3 um the ECO had left as they
+# were. We take it that the router tore up part of that kept net near a
+# new wire and had no access point to join it again. With no wire kept,
+# pin access and routing start as in the first routing.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr destroyed
   }
 }
-puts "ECO: [dict size $touched] nets to route again"
-global_route -end_incremental
+puts "ECO: $destroyed wires removed, all nets routed again from their guides"
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
 filler_placement $::env(FILL_CELLS)
