@@ -32,9 +32,8 @@ timed the block in R0, and the edges named in these notes are those of R0. An
 instance that the top mirrors or rotates carries its pins and supply straps
 to the matching edges.
 
-The abstract now in ``views/`` comes from full pass 4's routed database,
-in the outline above. The release's abstract will come from the signed-off
-database.
+The abstract in ``views/`` is release 1.0's, from the signed-off database
+of full pass 4 after its ECO, in the outline above.
 
 Pins
 ====
@@ -69,7 +68,7 @@ edge the scan ports, the ring, ``clk`` and ``rst_n`` follow each other from
 west to east, all west of the block buffers. ``clk`` sits on the M5 track
 nearest the plan's x of 65 um, stretched.
 
-The committed abstract, from full pass 4's layout, has its pins on these
+The committed abstract, from the release's layout, has its pins on these
 layers and sides. We read it for those and not pin by pin.
 
 Supply
@@ -85,7 +84,7 @@ die, so the top makes no supply connection there.
 The specification allows a static IR drop of 3% a rail, 21 mV at 0.7 V (the
 block plan, Power grid). The drops at the two levels add, so the limit is
 shared between the top and the block. The block's own drop, measured from its
-M9 pins, is its share. Sign-off measured 0.98% (6.9 mV) on full pass 4's
+M9 pins, is its share. Sign-off measured 0.98% (6.9 mV) on the release's
 routed database, so the top has about 2% left. The top must keep
 its drop from its supply to the block's M9 straps within 3% less that share.
 The block's analysis adds 2 mW of static power for each ``fakeram_256x64``
@@ -119,9 +118,7 @@ ungated leaves near the mean arrival, within 25 ps in the block plan and
 within 55.6 ps by sign-off's check, and this spread is the skew that the
 front end and the demapper see across the block's ports.
 
-The release's figures for insertion delay, skew and the port registers'
-spread will come from the release run and its Liberty models. The committed
-models, written from full pass 4's routed database before its ECO, carry
+The committed models, written from the release's routed database, carry
 these clock tree paths (rising edge), which are the earliest and the latest
 arrival at the block's registers.
 
@@ -129,16 +126,18 @@ arrival at the block's registers.
 corner    ``clk``        ``clk``        ``ring_clk``       ``ring_clk``
           earliest, ps   latest, ps     earliest, ps       latest, ps
 ========= ============== ============== ================== ==================
-slow      223.4          303.0          66.5               79.5
-typical   180.0          254.1          55.7               67.7
-fast      157.6          230.7          50.3               62.1
+slow      223.0          301.9          67.1               78.9
+typical   179.6          252.4          56.3               66.9
+fast      157.3          228.0          50.9               61.2
 ========= ============== ============== ================== ==================
 
-On the same database our clock check measured 328.9 ps of insertion delay
-and 72.8 ps of skew at the slow corner, and 247.1 and 70.0 ps at the fast
+On the same database our clock check measured 327.8 ps of insertion delay
+and 72.1 ps of skew at the slow corner, and 244.3 and 67.6 ps at the fast
 corner, with the SDC's derates, which the models leave out (run record
-"Full pass 4", Sign-off of the routed database). Sign-off put every
-register on a port path within 34.8 ps of the mean arrival.
+"Full pass 4", Sign-off of the ECO's database). Sign-off put every
+register on a port path within 33.6 ps of the mean arrival, which is
+265.4 ps at the slow corner, 214.1 ps at the typical and 188.2 ps at the
+fast one.
 
 Balancing at the top
 --------------------
@@ -148,8 +147,7 @@ The models carry the block's clock latency on ``clk`` as
 so that the block's ``clk`` pin is reached earlier than the top's own
 registers on these interfaces by the block's mean arrival, which lies between
 the two, because the port budgets assume that the front end and the demapper
-are clocked at that mean. Full pass 1 had a mean arrival of 285 ps at the
-slow corner. OpenROAD's tree builder reads these attributes from the model
+are clocked at that mean. OpenROAD's tree builder reads these attributes from the model
 unless it is given ``-no_insertion_delay``. After the tree, the top should
 check that its registers on the ``smp_``, ``coef_`` and ``sym`` paths line
 up with the block's mean arrival and not with one end of the range.
@@ -165,33 +163,33 @@ less flat, with the SDC's derates applied on the flat side.
 =============================================== ================ ================ ================
 arc                                             slow, ps         typical, ps      fast, ps
 =============================================== ================ ================ ================
-input setup check (``coef_``)                   -32.1            -23.6            -19.1
-input hold check (``smp_``)                     -23.9            -18.1            -15.1
-latest clock arrival                            -15.1            -12.7            -11.5
+input setup check (``coef_``)                   -32.2            -23.7            -19.2
+input hold check (``smp_``)                     -24.0            -18.2            -15.2
+latest clock arrival                            -15.1            -12.6            -11.4
 earliest clock arrival                          +11.2            +9.0             +7.9
 late output (``sym1_``)                         +17.2            +11.3            +7.9
-early output, ``sym0_``                         +34.7            +25.7            +20.2
-early output, ``sym1_``                         +30.6            +22.3            +17.2
-early output, ``coef_ready``                    +123.8           +94.8            +82.2
-early output, ``ring_out``                      +22.3            +15.8            +12.8
+early output, ``sym0_``                         +34.7            +25.7            +20.3
+early output, ``sym1_``                         +30.4            +22.3            +17.2
+early output, ``coef_ready``                    +123.9           +94.4            +81.7
+early output, ``ring_out``                      +22.4            +15.8            +12.7
 early output, ``scan_out`` on ``clk``           +34.9            +24.8            +19.5
 early output, ``scan_out[8]``                   +20.1            +14.7            +11.8
 =============================================== ================ ================ ================
 
-The figures are those of the committed models, from full pass 4's routed
-database before its ECO (``make views-compare`` on that database).
+The figures are those of the committed models, from the release's routed
+database (``make views-compare`` on that database).
 
 The models carry no OCV derates, because ``write_timing_model`` leaves them
 out. Without derates the setup, hold and latency figures agree exactly, so
 those differences are the block's 5% and 10% derates. The model therefore
-asks up to 32.1 ps too little setup and 23.9 ps too little hold at the
+asks up to 32.2 ps too little setup and 24.0 ps too little hold at the
 inputs. The late outputs are pessimistic and safe.
 
 Output hold in the model is optimistic. The model holds only the late
 clock-to-output and gives it for early paths too, so its earliest output
-change comes later than the real one, by 34.7 and 30.6 ps on the two lanes and
-123.8 ps on ``coef_ready`` at the slow corner. The difference stays without
-derates (130.3 ps on ``coef_ready`` at the slow corner). ``coef_ready`` is the
+change comes later than the real one, by 34.7 and 30.4 ps on the two lanes and
+123.9 ps on ``coef_ready`` at the slow corner. The difference stays without
+derates (130.4 ps on ``coef_ready`` at the slow corner). ``coef_ready`` is the
 one output that does not come straight from a register, since it is gated by
 the core reset synchronizer. The top should check hold on every path from the
 block's outputs with flat timing, that is the release netlist and SPEF with
@@ -249,8 +247,7 @@ Every flop but the four reset synchronizer cells is a scan flop. Chains 0 to
 7 run on ``clk`` through eight bands of equal count from west to east and
 snake north and south, so that both ends of each chain sit near the scan pins
 on the south edge. Chain 8 holds the ``ring_clk`` flops (the block plan,
-Scan). The lengths below are those of full pass 4's scan report, and the
-release's scan report gives its own.
+Scan). The lengths below are those of the release's scan report.
 
 ======== ============ ================= ================== ======= ===========
 chain    clock        in                out                length  inverts
@@ -323,11 +320,10 @@ Power
 =====
 
 On the bench's sustained workload at the typical corner, sign-off's power
-check gave 57.9 mW for full pass 4, of which 37.4 mW are the ten macros. The
+check gave 58.0 mW for the release, of which 37.4 mW are the ten macros. The
 kit has only typical views of the ``fakeram`` and ``fakeregfile`` macros, so
-the macro share and every total that includes it are estimates. The release
-run's figure is in the README. The top carries two instances and budgets for
-both.
+the macro share and every total that includes it are estimates. The top
+carries two instances and budgets for both.
 
 Keep-out and layers
 ===================
@@ -347,8 +343,7 @@ Views
 flow's final results after the ECO) into ``build/views`` and copies the
 abstract and the three timing models into ``views/``. Sign-off compares
 those four with the ones that it builds. The other views are build products
-and are never committed. The views now in ``views/`` come from full
-pass 1's ECO database and will be replaced by the release's.
+and are never committed. The views now in ``views/`` are release 1.0's.
 
 ==================== ================================ =========================================================== ===========
 view                 file                             how it is made                                              kept

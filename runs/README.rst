@@ -22,6 +22,7 @@ cts-3      16c4c73   cts    +10.7    0.00      n/r       n/a        n/a    n/r  
 full-2     16c4c73   grt    +10.0    0.00      +10.0     none       n/a    n/r      full-2.rst
 full-3     3a6813c   grt    +10.1    0.00      +10.0     none       n/a    n/r      full-2.rst
 full-4     e8f77b5   route  -6.7     -0.019    -18.5     none       0      15,297   full-4.rst
+full-4-eco 061c813   eco    +1.5     0.00      +3.8      none       0      15,351   full-4.rst
 ========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
 
 Up to trial 5, hold is the fast corner's total (TNS) before the tree, in ps,

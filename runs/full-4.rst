@@ -7,7 +7,8 @@ from a clean checkout with an empty ``build/`` on 8 cores. The placement
 stage ran at commit 07ed3bb and the rest at commit be673ec; nothing between
 them touches synthesis, the floorplan or placement, and the placed database
 is bit for bit full pass 2's. Against full pass 3 it changes the tree hook
-(commit e8f77b5) and the ECO (commit be673ec).
+(commit e8f77b5) and the ECO (commit be673ec). Its fourth ECO, at commit
+061c813, routed and went to SIGNOFF PASS; its views are commit 1adf2f0's.
 
 Full pass 3
 ===========
@@ -202,54 +203,130 @@ ran on the same database: approved cells (125,799 instances of 227 cells),
 floorplan and scan targets (54.7% utilization, 0.8% SLVT), and insertion
 and skew at both corners in both modes all pass.
 
-Still open
+Fourth ECO
 ==========
 
-The slack, data slew and clock-pin misses are what the ECO repairs, and
-its first pass at them found 17 setup and 507 hold endpoints under its
-10 ps margins. They stay in ``signoff/pending`` until the ECO routes. The
-DRT-1231 stop is the next thing to read.
+Before the fourth ECO we ran the third one's script again up to its
+detailed routing and read the database there. The register behind the
+stop, ``u_ifft.g_stage[8].u_stage.g_memory.u_ram.read_data[6]``, had the
+master, place and orientation that it had before the ECO, every cell
+within 3 um of it was unchanged, and its scan enable net ``net14947`` was
+not among the 1,184 touched nets and still had its wire. So hold repair had
+not changed that net, and the likely cause that the third ECO named is
+ruled out. The pin access step of that routing had found access points for
+every pin (``#stdCellPinNoAp = 0``), so the stop came later, when the router
+tore up part of a kept net and had to join the pin again. We did not find
+why the router then had no access point for it.
+
+The fix (commit 061c813) is the second remedy that ``signoff help closing``
+gives for this error: the ECO removes every signal wire after its global routing
+and routes the whole block again from the guides, keeping the placement,
+the tree and the repairs. It repaired what the earlier ECOs found: one
+slow leaf split, one slew net buffered, 17 setup endpoints (38 cells
+resized) and 507 hold endpoints (522 hold buffers), all with 10 ps of
+margin. Its routing ran in 94 minutes:
+
+============ ========== ==========================
+iteration    markers    full pass 4, first routing
+============ ========== ==========================
+0th          51,912     52,057
+1st          7,936      8,283
+2nd          6,227      6,410
+3rd          165        198
+4th          9          10
+5th          9          0
+6th          0
+============ ========== ==========================
+
+Sign-off of the ECO's database
+==============================
+
+``signoff run signoff/karoo_fde.toml -j 8 --record`` on the ECO variant's
+``6_final``, with the views built from it, failed only on the five rows of
+``signoff/pending``, under which nothing failed any more. With the rows
+removed and the views committed (commit 1adf2f0), the same command ended
+SIGNOFF PASS, and ``runs/signoff.csv`` is that run's record.
+
+================================ ===================== =====================
+figure                           full pass 4, routed   full pass 4, ECO
+================================ ===================== =====================
+setup, SS                        -6.7 ps, 7 endpoints  +1.5 ps
+hold, FF                         -18.5 ps, 39          +3.8 ps
+hold, TT                         -3.7 ps, 2            +13.0 ps
+worst clock pin slew at TT       63.4 ps               44.4 ps
+worst data slew at FF            325.3 ps              255.3 ps
+static IR drop                   0.98%                 0.98% (6.9 mV)
+DRC markers (judged)             0                     0
+``clk`` insertion and skew, SS   328.9 / 72.8 ps       327.8 / 72.1 ps
+``clk`` insertion and skew, FF   247.1 / 70.0 ps       244.3 / 67.6 ps
+``ring_clk`` insertion and skew  111.7 / 8.2 ps        111.0 / 6.7 ps
+port register spread             34.8 ps               33.6 ps
+power on the workload, TT        57.9 mW               58.0 mW
+placed cells                     125,799               126,313
+utilization                      54.7%                 54.8%
+================================ ===================== =====================
+
+The worst setup path at the slow corner is now the engine's decision loop,
+``u_dfe0.decision_loop[2]`` to ``u_dfe0.decision_chain[12]``, at +1.5 ps.
+The worst hold path at the fast corner is ``u_dfe0.step[2]`` to
+``u_dfe0.read_word[1]`` at +3.8 ps. The shift mode has the same hold paths
+and +952 ps of setup. Insertion and skew are our own ``make clock-tree``
+on the flow's extraction. Our own checks of the final layout all pass:
+approved cells (126,313 standard cells of 231 masters, none off the list),
+floorplan and scan targets (54.8% utilization, 0.9% SLVT), insertion and
+skew at both corners in both modes, scan shift through the nine chains of
+the routed netlist, and the four-state reset.
+
+Routing the whole block again makes the ECO about as long as the first
+routing. Its repair aimed at 10 ps of margin on the first routing's
+parasitics, and after the new routing and extraction 1.5 ps are left on
+the worst setup path at the slow corner.
 
 Views
 =====
 
 ``make views-build`` wrote the abstract and the three timing models from the
-routed database before the ECO, and ``make views-compare`` held each model
-against flat timing of the same netlist and parasitics. The slow corner:
+ECO's database, and ``make views-compare`` held each model against flat
+timing of the same netlist and parasitics. The slow corner:
 
 ::
 
                                            |      with the SDC's derates |             without derates
     arc           ports          clock     |     flat    model difference |     flat    model difference
-    setup         coef_*         clk       |    176.3    144.2     -32.1 |    144.2    144.2       0.0
-    setup         ring_*         ring_clk  |    387.1    363.6     -23.5 |    363.6    363.6       0.0
-    setup         scan_*         clk       |     12.9    -12.0     -24.9 |    -12.0    -12.0       0.0
-    setup         scan_*         ring_clk  |    -15.1    -20.3      -5.2 |    -20.3    -20.3       0.0
-    setup         smp_*          clk       |    117.3     89.3     -28.0 |     89.3     89.3       0.0
-    hold          coef_*         clk       |    201.0    185.1     -19.9 |    185.1    185.1       0.0
-    hold          ring_*         ring_clk  |      5.3     -2.3      -9.1 |     -2.3     -2.3       0.0
-    hold          scan_*         clk       |    222.7    204.5     -22.6 |    204.5    204.5       0.0
-    hold          scan_*         ring_clk  |     60.0     54.3      -5.7 |     54.3     54.3       0.0
-    hold          smp_*          clk       |    206.4    190.0     -23.9 |    190.0    190.0       0.0
-    output late   coef_*         clk       |    611.8    626.8      15.0 |    582.7    596.9      14.3
-    output late   ring_*         ring_clk  |    238.5    252.6      14.1 |    227.1    240.6      13.4
-    output late   scan_*         clk       |    576.1    589.9      16.7 |    548.7    561.8      15.9
-    output late   scan_*         ring_clk  |    262.7    276.9      14.2 |    250.2    263.7      13.5
-    output late   sym0_*         clk       |    629.2    644.2      16.4 |    599.2    613.5      15.7
-    output late   sym1_*         clk       |    577.8    594.0      17.2 |    550.3    565.7      16.4
-    output early  coef_*         clk       |    443.1    566.9     123.8 |    466.4    596.7     130.3
-    output early  ring_*         ring_clk  |    200.2    222.5      22.3 |    210.7    234.2      23.5
-    output early  scan_*         clk       |    345.5    380.4      34.9 |    363.7    400.4      36.7
-    output early  scan_*         ring_clk  |    226.9    247.1      20.1 |    238.9    260.1      21.2
-    output early  sym0_*         clk       |    361.0    387.2      34.7 |    380.0    407.5      36.6
-    output early  sym1_*         clk       |    376.6    401.8      30.6 |    396.4    423.0      32.2
-    latency late  clk            clk       |    318.1    303.0     -15.1 |    303.0    303.0       0.0
-    latency late  ring_clk       ring_clk  |     83.5     79.5      -4.0 |     79.5     79.5       0.0
-    latency early clk            clk       |    212.2    223.4      11.2 |    223.4    223.4       0.0
-    latency early ring_clk       ring_clk  |     63.2     66.5       3.3 |     66.5     66.5       0.0
+    setup         coef_*         clk       |    173.8    141.6     -32.2 |    141.6    141.6       0.0
+    setup         ring_*         ring_clk  |    386.8    363.3     -23.5 |    363.3    363.3       0.0
+    setup         scan_*         clk       |     13.9    -10.9     -24.8 |    -10.9    -10.9       0.0
+    setup         scan_*         ring_clk  |    158.1    144.5     -13.7 |    144.5    144.5       0.0
+    setup         smp_*          clk       |    114.4     86.5     -27.9 |     86.5     86.5       0.0
+    hold          coef_*         clk       |    199.1    183.2     -20.1 |    183.2    183.2       0.0
+    hold          ring_*         ring_clk  |      7.8      0.2      -9.2 |      0.2      0.2       0.0
+    hold          scan_*         clk       |    175.0    156.8     -22.6 |    156.8    156.8       0.0
+    hold          scan_*         ring_clk  |    -87.4   -100.0     -12.6 |   -100.0   -100.0       0.0
+    hold          smp_*          clk       |    207.2    190.8     -24.0 |    190.8    190.8       0.0
+    output late   coef_*         clk       |    611.5    626.4      15.0 |    582.3    596.6      14.3
+    output late   ring_*         ring_clk  |    237.7    251.8      14.1 |    226.4    239.8      13.4
+    output late   scan_*         clk       |    576.4    590.1      16.7 |    548.9    562.0      15.9
+    output late   scan_*         ring_clk  |    264.4    278.5      14.2 |    251.8    265.3      13.5
+    output late   sym0_*         clk       |    632.3    647.3      16.4 |    602.2    616.5      15.7
+    output late   sym1_*         clk       |    573.4    589.6      17.2 |    546.1    561.5      16.4
+    output early  coef_*         clk       |    442.7    566.6     123.9 |    466.0    596.4     130.4
+    output early  ring_*         ring_clk  |    199.6    222.0      22.4 |    210.1    233.7      23.6
+    output early  scan_*         clk       |    345.4    380.3      34.9 |    363.6    400.3      36.7
+    output early  scan_*         ring_clk  |    228.4    248.4      20.1 |    240.4    261.5      21.1
+    output early  sym0_*         clk       |    361.6    387.9      34.7 |    380.7    408.3      36.6
+    output early  sym1_*         clk       |    376.5    401.9      30.4 |    396.4    423.0      32.0
+    latency late  clk            clk       |    317.0    301.9     -15.1 |    301.9    301.9       0.0
+    latency late  ring_clk       ring_clk  |     82.8     78.9      -3.9 |     78.9     78.9       0.0
+    latency early clk            clk       |    211.9    223.0      11.2 |    223.0    223.0       0.0
+    latency early ring_clk       ring_clk  |     63.8     67.1       3.4 |     67.1     67.1       0.0
 
 With the derates left out, setup, hold and latency agree exactly, so those
 differences are the 5% and 10% derates that the models cannot carry. The
 early outputs differ because the model gives the late clock-to-output for
 early paths too. The typical and fast corners show the same pattern at a
-smaller size (``doc/integration.rst``, Models against flat timing).
+smaller size (integration notes, Models against flat timing).
+
+Against the models before the ECO, only the ring chain's scan input moved
+far, from a hold check of 60.0 ps to -87.4 ps and a setup check of -15.1 ps
+to 158.1 ps at the slow corner, because the ECO's hold repair put a hold
+buffer (``hold18037``) behind ``scan_in[8]``.
