@@ -9,79 +9,90 @@ engines that cancel eight postcursor taps and stream one soft symbol per
 cycle each. It is one flat hardened block, `karoo_fde`, on ASAP7 at 900 MHz
 with the approved cell list and ten SRAM macros.
 
-![Routed karoo_fde, full pass 4](runs/full-4-route.png)
+![Routed karoo_fde, release 1.0](runs/full-4-eco-route.png)
 
-The routed block of full pass 4: the transforms' register files and the
+The routed block of release 1.0: the transforms' register files and the
 coefficient RAM on the north edge, the block buffers on the south edge, the
-engines east of them. The picture is from `make layout-image`.
+engines east of them. The picture is from `make layout-image` on the final
+database, reduced to 640 pixels across.
 
 ## Status
 
-The block is **not signed off**, and release 1.0 has not been made. The
-figures in the table are sign-off's and our own checks' on full pass 4 as
-routed, before its ECO (`runs/full-4.rst`), unless the source column names
-another run. Full pass 4 was built by `make signoff` from a clean checkout:
-placement at commit 07ed3bb and the tree, routing and finish with the flow
-of commit e8f77b5 (the RTL frozen at commit ce5cf29). Its sign-off ended
-SIGNOFF FAIL with 22 checks passed. Setup, hold, data slew and one clock
-pin's slew stay open under rows of `signoff/pending`. The `rebuilt` check
-failed in that run only because the views were written after it, and
-passes against the views now committed.
+The block is **signed off**, and release 1.0 is made. Full pass 4 with its
+fourth ECO ended SIGNOFF PASS in `signoff run signoff/karoo_fde.toml -j 8
+--record` at commit 1adf2f0 and again in the release run at commit
+3ca2f6c, and every one of our own checks of the final layout passes (run
+records "Full pass 4" and "Release 1.0"). `signoff/pending` holds no row.
+The figures below are the release run's and our own checks' on the same
+database. It was built by the steps of `make signoff` in a clean checkout
+that started from an empty `build/`: placement at commit 07ed3bb, the tree,
+routing and finish with the flow of commit e8f77b5, and the ECO at commit
+061c813 (the RTL frozen at commit ce5cf29). Each later step ran again only
+where its inputs changed. No single uninterrupted run of `make signoff`
+from an empty `build/` has been made at the final commit.
 
-The pass closed the classes that full pass 1 left open in the grid and the
-tree. Static drop is 0.98% against 3%, the deck shows no marker beyond a
-stock block's, and `clk` measures 328.9 ps of insertion delay and 72.8 ps
-of skew at the slow corner, against 350 and 80 ps, with every clock pin but
-one under 60 ps. The remaining misses are small, and the scripted ECO is
-written to repair them, but it stopped twice in its detailed routing on
-one register's scan enable pin (DRT-1231), whose cause is not yet found.
+The ECO closed the last setup, hold and slew misses of the routed database.
+Its detailed routing now routes the whole block again from the guides,
+because routing only the touched nets stopped twice on DRT-1231 at a pin
+that the ECO had not touched.
 
 What is closed: function, bench, coverage and mutants, equivalence,
-gate-level simulation, LVS, routing, power, static IR drop, DRC, the
-constraint checks in both modes, the approved cells and SLVT share, the
-floorplan targets, insertion delay and skew at every corner and mode, scan
-shift through all nine chains, the four-state reset, and review finding
-D-1. What is open: the rows of `signoff/pending`, the ECO's routing stop,
-and release 1.0.
+gate-level simulation, LVS, routing, setup and hold at every corner in both
+modes, data and clock-pin slew, power, static IR drop, DRC, the constraint
+checks in both modes, the approved cells and SLVT share, the floorplan
+targets, insertion delay and skew at every corner and mode, scan shift
+through all nine chains, the four-state reset, and review finding D-1.
+Nothing is open in sign-off. The weaknesses below stay.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns, 35 ps setup and 8 ps hold uncertainty, 5% OCV | setup -6.7 ps on 7 endpoints (SS, func), hold -18.5 ps on 39 endpoints (FF) and -3.7 ps on 2 (TT); shift mode setup +950 ps. Missed | `signoff run`, full pass 4 |
-| throughput | one block per 256 cycles | 256.00 cycles a block | `signoff run` (goals), full pass 4 |
-| bench | self-checking, every run passes | every run passes, bit-exact with the model, and on both netlists (gatesim) | `signoff run`, full pass 4 |
-| coverage | 90% of lines and branches | 99.8% and 99.9% | `signoff run`, full pass 4 |
-| mutants | 26 of 30 and 14 of 20 caught | every mutant of both draws caught | `signoff run`, full pass 4 |
-| equivalence | routed netlist equal to synthesis and RTL | proved | `signoff run` (equiv, rtl), full pass 4 |
-| four-state reset | no control output unknown after reset | passes | `make reset-x` |
+| core clock | 1.111 ns, 35 ps setup and 8 ps hold uncertainty, 5% OCV | setup +1.5 ps (SS), +188 ps (TT), +272 ps (FF); hold +3.8 ps (FF), +13.0 ps (TT), +27.9 ps (SS); shift mode setup +952 ps, hold the same as func | `signoff run` (slack) |
+| throughput | one block per 256 cycles | 256.00 cycles a block | `signoff run` (goals) |
+| bench | self-checking, every run passes | every run passes, bit-exact with the model, and on both netlists (gatesim) | `signoff run` (bench, gatesim) |
+| coverage | 90% of lines and branches | 99.8% and 99.9% | `signoff run` (coverage) |
+| mutants | 26 of 30 and 14 of 20 caught | every mutant of both draws caught | `signoff run` (mutants) |
+| equivalence | routed netlist equal to synthesis and RTL | proved | `signoff run` (equiv, rtl) |
+| four-state reset | no control output unknown after reset | passes, 1,099 cycles | `make reset-x` |
 | ring configuration take (D-1) | neither mixed value taken | 19 of 19 checks pass; a one-sample ring fails 18 | `make ring-bench` |
-| approved cells | no instance off the list | passes, 125,799 instances of 227 cells | `make cells-check-final`, full pass 4 |
-| SLVT share | at most 35% of cells | 0.8%, no SLVT flop | `make check-floorplan-final`, full pass 4 |
-| outline | 36,330 to 36,600 um2 die, about 1.6:1 | 241.056 by 151.47 um die (36,513 um2), 238.896 by 149.31 um core | `signoff run` (size), full pass 4 |
-| utilization | 53% at RTL freeze | 52.9% at the floorplan, 54.7% routed | floorplan log; `make check-floorplan-final`, full pass 4 |
-| insertion delay and skew | at most 350 ps and 80 ps | `clk` 328.9 ps and 72.8 ps at SS, 247.1 and 70.0 ps at FF, the same in shift; `ring_clk` 111.7 and 8.2 ps | `make clock-tree`, full pass 4 |
-| port registers | within 55.6 ps of the mean arrival (sign-off) | within 34.8 ps | `signoff run` (clocks), full pass 4 |
-| clock-pin slew | 60 ps at TT (sign-off) | 63.4 ps at 1 of 14,991 pins. Missed | `signoff run` (clocks), full pass 4 |
-| data slew | Liberty's 320 ps | 325.3 ps at 24 pins at FF, met at SS. Missed | `signoff run` (electrical), full pass 4 |
-| port budgets | `smp_` 450, `sym` 500, `coef_` 560 ps, ring 4 ns | in the SDC from the mean arrival | `signoff run` (sdc, constrained), full pass 4 |
-| routing layers | signals M2 to M7, M8 and M9 for power | nothing above M7, no opens, shorts or router markers | `signoff run` (routing), full pass 4 |
-| scan | 8 chains on `clk`, 1 on `ring_clk` | 9 chains shift through the routed netlist | `make scan-shift-final`, full pass 4 |
-| power | none given | 57.9 mW at TT on the workload, 37.4 mW of it the macros (an estimate on typical-only macro models) | `signoff run` (power), full pass 4 |
-| static IR drop | at most 3% a rail | 0.98% (6.9 mV) | `signoff run` (ir), full pass 4 |
-| DRC | clean | no marker beyond the 18 rules that stock blocks break too | `signoff run` (drc), full pass 4 |
-| LVS | clean | clean | `signoff run` (lvs), full pass 4 |
+| approved cells | no instance off the list | passes, 126,313 standard cells of 231 masters | `make cells-check-final` |
+| SLVT share | at most 35% of cells | 0.9%, no SLVT flop | `make check-floorplan-final` |
+| outline | 36,330 to 36,600 um2 die, about 1.6:1 | 241.056 by 151.47 um die (36,513 um2), 238.896 by 149.31 um core | `signoff run` (size) |
+| utilization | 53% at RTL freeze | 52.9% at the floorplan, 54.8% routed | floorplan log; `make check-floorplan-final` |
+| insertion delay and skew | at most 350 ps and 80 ps | `clk` 327.8 ps and 72.1 ps at SS, 244.3 and 67.6 ps at FF, the same in shift; `ring_clk` 111.0 and 6.7 ps | `make clock-tree` |
+| port registers | within 55.6 ps of the mean arrival (sign-off) | within 33.6 ps | `signoff run` (clocks) |
+| clock-pin slew | 60 ps at TT (sign-off) | 44.4 ps at the worst of 14,991 pins | `signoff run` (clocks) |
+| data slew | Liberty's 320 ps | 280.6 ps at SS, 255.3 ps at FF | `signoff run` (electrical) |
+| port budgets | `smp_` 450, `sym` 500, `coef_` 560 ps, ring 4 ns | in the SDC from the mean arrival | `signoff run` (sdc, constrained) |
+| routing layers | signals M2 to M7, M8 and M9 for power | nothing above M7, no opens, shorts or router markers | `signoff run` (routing) |
+| scan | 8 chains on `clk`, 1 on `ring_clk` | 9 chains shift through the routed netlist | `make scan-shift-final` |
+| power | none given | 58.0 mW at TT on the workload, 37.4 mW of it the macros (an estimate on typical-only macro models) | `signoff run` (power) |
+| static IR drop | at most 3% a rail | 0.98% (6.9 mV) | `signoff run` (ir) |
+| DRC | clean | no marker beyond the 18 rules that stock blocks break too | `signoff run` (drc) |
+| LVS | clean | clean | `signoff run` (lvs) |
 
 The RTL is frozen at commit ce5cf29, and the outline is fixed at a core of
-238.896 by 149.31 um, 53% of the scan-inserted netlist (`doc/plan.rst`, RTL
+238.896 by 149.31 um, 53% of the scan-inserted netlist (block plan, RTL
 freeze).
 
 ## Release
 
-No release has been made. The hand-off views in `views/` (LEF abstract and
-timing models at the slow, typical and fast corners) were written by `make
-views-build` from full pass 4's routed database before its ECO, and pass
-sign-off's `[[rebuilt]]` check against it. The integration notes in
-`doc/integration.rst` still give full pass 1's figures where they name
-them.
+Release 1.0 is commit 3ca2f6c; the commits after it change only the
+records and documents. Its release run,
+`signoff run signoff/karoo_fde.toml -j 8 --release`, ended SIGNOFF PASS
+with nothing open (run record "Release 1.0"), and the table above gives
+its figures, which equal those of the recorded run before it. Its views
+are the LEF abstract and the timing models at the slow, typical and fast
+corners in `views/`, written by `make views-build` from the final
+database. The GDS, the final netlist, the SPEF, the SDC of each mode and
+the approved-list report are rebuilt by `make views`. The integration
+notes give the outline, pins, supply, clocks, port budgets, modes, resets,
+power and the models against flat timing of this release.
+
+The release run's notes say what sign-off left out. Its DRC deck ran on 80
+of the die's 400 windows, its LVS traces metal and vias to the cells' pins
+with no device extraction (the kit has no LVS deck), equivalence is proved
+with `scan_en` at 0, and every figure through the macros rests on their
+typical-only views.
 
 ## Repository
 
@@ -117,7 +128,7 @@ project's sign-off.
 | `make check-floorplan`, `cells-check-place`, `scan-shift` | the project's own checks of the placed design |
 | `make eco` | the scripted ECO on the routed database, as the flow variant `eco` |
 | `make views` | the LEF abstract, the timing models a corner a session, the approved-list report and the hand-off copies, from the final database; the abstract and models go to `views/` |
-| `make signoff` | the whole level from the sources to GDS with the ECO, the views, `signoff run` on every check (recorded in `runs/signoff.csv`), and the own checks of the final layout (`cells-check-final`, `check-floorplan-final`, `clock-tree`, `scan-shift-final`, `reset-x`); not part of CI, about four hours |
+| `make signoff` | the whole level from the sources to GDS with the ECO, the views, `signoff run` on every check (recorded in `runs/signoff.csv`), and the own checks of the final layout (`cells-check-final`, `check-floorplan-final`, `clock-tree`, `scan-shift-final`, `reset-x`); not part of CI, about five hours on 8 cores |
 
 CI places without the timing- and routability-driven passes of global
 placement, which take 24 of its 25 minutes at this size; nothing that CI
@@ -142,10 +153,14 @@ shared, took 28 minutes.
 - OpenSTA drops the kit ICG's only rising arc when `SE` is held at 1, so in
   the shift mode our clock check leaves the gates' test pins unknown to
   measure the arrivals. The flow leaves `scan_en` free for the same reason.
-- The ECO's detailed routing stops with DRT-1231 (no access point) on one
-  register's scan enable pin, with or without the legalizer moving cells
-  (`runs/full-4.rst`). Until that is found, the routed database before the
-  ECO is the best one, and its setup, hold and slew misses stay open.
+- Routing only the ECO's touched nets stopped with DRT-1231 (no access
+  point) on a register's scan enable pin that the ECO had not touched, and
+  the router's reason is not found (run record "Full pass 4"). The ECO
+  therefore routes the whole block again, about 95 minutes at this size, and its
+  routing is a new one rather than a patch of the first.
+- Setup at the slow corner is met by 1.5 ps on the engine's decision loop.
+  The ECO repaired to 10 ps on the first routing's parasitics, and 1.5 ps
+  are left after the new routing.
 - The ECO times a split leaf's nets without wire until the final
   extraction, a few picoseconds optimistic for their registers.
 - The leaf split is written twice, in the tree hook and in the ECO; it
@@ -153,9 +168,9 @@ shared, took 28 minutes.
 - The timing models carry no OCV derate (`write_timing_model` drops it),
   and their output hold uses the late clock-to-output, 35 ps optimistic on
   the symbol lanes and 124 ps on `coef_ready` at the slow corner
-  (`doc/integration.rst`).
+  (integration notes, Models against flat timing).
 - The ECO's skew step only slows early leaves. A smaller leaf unloads its
   parent and brings its neighbours earlier, so on full pass 4 its first
   round raised the skew and was undone; shifting whole gate domains at
   their root buffers is the better handle, and is not written yet.
-- Gate cloning was tried and left off (`runs/cts-trials.rst`).
+- Gate cloning was tried and left off (run record "Clock tree trials on full pass 1's placement").
