@@ -387,6 +387,7 @@ run                             synthesized  placed      flops
 ``WORD_BITS`` 10, trial 2       109,045      114,040     13,894
 ``WORD_BITS`` 10, trial 5       123,010      127,502     14,991
 full pass 1, routed             123,010      125,396     14,991
+release 1.0, routed            123,010      126,313     14,991
 =============================== ============ =========== ====================
 
 Trial counts include 5,454 tap cells and the 10 macros. The routed count is
@@ -584,7 +585,10 @@ nets (full pass 3). The wide wires took the trunk's wire delay from 21 to
 8 ps and the constants' level-three nets from 41 to 16 ps. Routed and
 extracted, the tree of full pass 4 measures 328.9 ps of insertion and
 72.8 ps of skew at the slow corner and 247.1 and 70.0 ps at the fast one,
-in both modes, with one clock pin at 63.4 ps at the typical corner.
+in both modes, with one clock pin at 63.4 ps at the typical corner. The
+ECO split that pin's leaf, and the released tree measures 327.8 ps and
+72.1 ps at the slow corner, 244.3 and 67.6 ps at the fast one, with no
+clock pin over 44.4 ps at the typical corner.
 
 Timing budget
 =============
