@@ -210,17 +210,18 @@ Before the fourth ECO we ran the third one's script again up to its
 detailed routing and read the database there. The register behind the
 stop, ``u_ifft.g_stage[8].u_stage.g_memory.u_ram.read_data[6]``, had the
 master, place and orientation that it had before the ECO, every cell
-within 3 um of it was unchanged, and its scan enable net ``net14947`` was
-not among the 1,184 touched nets and still had its wire. So hold repair had
-not changed that net, and the likely cause that the third ECO named is
-ruled out. The pin access step of that routing had found access points for
-every pin (``#stdCellPinNoAp = 0``), so the stop came later, when the router
-tore up part of a kept net and had to join the pin again. We did not find
-why the router then had no access point for it.
+within 3 um of it in its own row and the rows beside it was unchanged, and
+its scan enable net ``net14947`` was not among the 1,184 touched nets and
+still had its wire. So hold repair had not changed that net, and the likely
+cause that the third ECO named is ruled out. The pin access step of that
+routing had found access points for every pin (``#stdCellPinNoAp = 0``), so
+the stop came later. We take it that the router tore up part of the kept
+net near a new wire and had to join the pin again, and we did not find why
+it then had no access point.
 
 The fix (commit 061c813) is the second remedy that ``signoff help closing``
-gives for this error: the ECO removes every signal wire after its global routing
-and routes the whole block again from the guides, keeping the placement,
+gives for this error: the ECO removes every signal wire after its global
+routing and routes the whole block again from the guides, keeping the placement,
 the tree and the repairs. It repaired what the earlier ECOs found: one
 slow leaf split, one slew net buffered, 17 setup endpoints (38 cells
 resized) and 507 hold endpoints (522 hold buffers), all with 10 ps of

@@ -128,7 +128,7 @@ project's sign-off.
 | `make check-floorplan`, `cells-check-place`, `scan-shift` | the project's own checks of the placed design |
 | `make eco` | the scripted ECO on the routed database, as the flow variant `eco` |
 | `make views` | the LEF abstract, the timing models a corner a session, the approved-list report and the hand-off copies, from the final database; the abstract and models go to `views/` |
-| `make signoff` | the whole level from the sources to GDS with the ECO, the views, `signoff run` on every check (recorded in `runs/signoff.csv`), and the own checks of the final layout (`cells-check-final`, `check-floorplan-final`, `clock-tree`, `scan-shift-final`, `reset-x`); not part of CI, about five hours on 8 cores |
+| `make signoff` | the whole level from the sources to GDS with the ECO, the views, `signoff run` on every check (recorded in `runs/signoff.csv`), and the own checks of the final layout (`cells-check-final`, `check-floorplan-final`, `clock-tree`, `scan-shift-final`, `reset-x`); not part of CI, about five and a half hours on 8 cores |
 
 CI places without the timing- and routability-driven passes of global
 placement, which take 24 of its 25 minutes at this size; nothing that CI
