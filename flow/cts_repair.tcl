@@ -52,15 +52,7 @@ dict for {key pins} $macro_pins {
   set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
   set best $root
   set best_distance -1
-  set roots [list $net_name]
-  if {[dict exists $::karoo_gate_nets $net_name]} {
-    set roots [dict get $::karoo_gate_nets $net_name]
-  }
-  set leaves {}
-  foreach root_name $roots {
-    lappend leaves {*}[karoo_leaf_nets [$block findNet $root_name]]
-  }
-  foreach leaf $leaves {
+  foreach leaf [karoo_leaf_nets $root] {
     set driver [$leaf getFirstOutput]
     if {$driver eq "NULL"} {
       continue
@@ -188,6 +180,7 @@ puts "Registers moved from branch nets to leaves: $moved"
 # size, fed from the same net, for its far half.
 set split_span 45.0
 set split 0
+source $::env(KAROO_FLOW_DIR)/clock_split.tcl
 foreach net [$block getNets] {
   set driver [$net getFirstOutput]
   if {[$net getSigType] ne "CLOCK" || $driver eq "NULL" || ![string match BUFx* [[[$driver getInst] getMaster] getName]]} {
@@ -197,39 +190,12 @@ foreach net [$block getNets] {
   if {[llength $buffers] || [llength $registers] < 8} {
     continue
   }
-  set points {}
-  foreach iterm $registers {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend points [list $x $y $iterm]
-  }
-  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
-  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-  if {$width + $height <= $split_span * $dbu} {
+  set xs [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 0}]]
+  set ys [lsort -integer [lmap iterm $registers {lindex [[$iterm getInst] getLocation] 1}]]
+  if {[lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] <= $split_span * $dbu} {
     continue
   }
-  set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  set near [lrange $sorted 0 [expr {$half - 1}]]
-  set far [lrange $sorted $half end]
-  set leaf [$driver getInst]
-  set name "[$leaf getName]_split"
-  set buffer [odb::dbInst_create $block [$leaf getMaster] $name]
-  set far_net [odb::dbNet_create $block "[$net getName]_split"]
-  $far_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-  [$buffer findITerm Y] connect $far_net
-  foreach point $far {
-    [lindex $point 2] disconnect
-    [lindex $point 2] connect $far_net
-  }
-  foreach group [list $near $far] inst [list $leaf $buffer] {
-    set x [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 0}]] / double([llength $group]))}]
-    set y [expr {round([tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]))}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-  }
+  karoo_split_leaf [$driver getInst] $registers split 1
   incr split
 }
 puts "Long leaves split: $split"

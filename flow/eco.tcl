@@ -53,52 +53,12 @@ puts "Clock buffers upsized: $upsized"
 
 # Leaves split
 # A leaf whose far registers see a slow edge, or whose registers are the
-# latest of the tree, gets a second buffer of its size for its far half,
-# fed from the same net. Its nets lose their extracted parasitics, and we
-# time them as wire-free until the final extraction, which is optimistic
-# by a few picoseconds on a leaf of 15 registers.
+# latest of the tree, gets a second buffer of its size for its far half.
+# Its nets lose their extracted parasitics, and we time them as wire-free
+# until the final extraction, which is optimistic by a few picoseconds on a
+# leaf of 15 registers.
+source $::env(KAROO_FLOW_DIR)/clock_split.tcl
 set ::eco_nets {}
-proc karoo_split_leaf {leaf} {
-  set block [ord::get_db_block]
-  set inst [$block findInst $leaf]
-  set net [[$inst findITerm Y] getNet]
-  set points {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      lappend points [list $x $y $iterm]
-    }
-  }
-  if {[llength $points] < 8} {
-    return 0
-  }
-  set xs [lsort -integer [lmap point $points {lindex $point 0}]]
-  set ys [lsort -integer [lmap point $points {lindex $point 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set sorted [lsort -integer -index $axis $points]
-  set half [expr {[llength $sorted] / 2}]
-  lassign [$inst getLocation] leaf_x leaf_y
-  set near [lrange $sorted 0 [expr {$half - 1}]]
-  set far [lrange $sorted $half end]
-  if {abs([lindex $near 0 $axis] - [expr {$axis ? $leaf_y : $leaf_x}]) > abs([lindex $far end $axis] - [expr {$axis ? $leaf_y : $leaf_x}])} {
-    lassign [list $far $near] near far
-  }
-  set buffer [odb::dbInst_create $block [$inst getMaster] "${leaf}_eco"]
-  set far_net [odb::dbNet_create $block "[$net getName]_eco"]
-  $far_net setSigType CLOCK
-  [$buffer findITerm A] connect [[$inst findITerm A] getNet]
-  [$buffer findITerm Y] connect $far_net
-  foreach point $far {
-    [lindex $point 2] disconnect
-    [lindex $point 2] connect $far_net
-  }
-  set x [expr {round([tcl::mathop::+ {*}[lmap point $far {lindex $point 0}]] / double([llength $far]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap point $far {lindex $point 1}]] / double([llength $far]))}]
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  lappend ::eco_nets $net
-  return 1
-}
 
 # leaves by their registers: earliest and latest arrival, worst edge
 proc karoo_leaves {} {
@@ -196,14 +156,30 @@ set split_slow 0
 set split_late 0
 dict for {leaf figures} $leaves {
   lassign $figures earliest last worst
-  if {![string match BUFx* [get_property [get_cells $leaf] ref_name]]} {
+  set inst [$block findInst $leaf]
+  if {![string match BUFx* [[$inst getMaster] getName]]} {
     continue
   }
   if {$worst > $split_slew} {
-    incr split_slow [karoo_split_leaf $leaf]
+    set reason split_slow
   } elseif {$latest > $insertion_aim && $last > $latest - $split_window} {
-    incr split_late [karoo_split_leaf $leaf]
+    set reason split_late
+  } else {
+    continue
   }
+  set net [[$inst findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $sinks] < 8} {
+    continue
+  }
+  karoo_split_leaf $inst $sinks eco 0
+  lappend ::eco_nets $net
+  incr $reason
 }
 set leaves [karoo_leaves]
 puts [format "Leaves split: %d for their edge, %d for their lateness; latest register %.1f ps before, %.1f ps after" \

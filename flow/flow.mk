@@ -2,18 +2,21 @@
 
 BUILD ?= build
 FLOW_HOME ?= /opt/orfs/flow
-FLOW_CPUS ?= 0-7
+FLOW_CPUS ?= $(shell awk '/^Cpus_allowed_list/ {print $$2}' /proc/self/status)
+FLOW_THREADS ?= 15
 FLOW_WORK = $(abspath $(BUILD))/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/asap7/karoo_fde/base
 FLOW_LOGS = $(FLOW_WORK)/logs/asap7/karoo_fde/base
 CELL_LISTS = $(BUILD)/cells
 FLOW_MACROS = fakeram_256x64 fakeregfile_128x64 fakeregfile_64x64 fakeregfile_32x46
 
-# Eight threads on eight pinned cores. DONT_USE_CELLS must come from the
-# command line, since the platform's config.mk overwrites a design setting;
-# config.mk swaps in the synthesis list for the Yosys step.
+# Global placement and detailed routing run fifteen threads on any machine,
+# since their results follow the thread count. The cores are those that
+# make may use. DONT_USE_CELLS must come from the command line, since the
+# platform's config.mk overwrites a design setting; config.mk swaps in the
+# synthesis list for the Yosys step.
 ORFS = taskset -c $(FLOW_CPUS) $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=8 $(FLOW_ARGS) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_THREADS) $(FLOW_ARGS) \
   DONT_USE_CELLS="$$(tr '\n' ' ' < $(CELL_LISTS)/dont_use.txt)" \
   KAROO_SYNTH_DONT_USE="$$(tr '\n' ' ' < $(CELL_LISTS)/dont_use_synthesis.txt)"
 
