@@ -118,23 +118,24 @@ ungated leaves near the mean arrival, within 25 ps in the block plan and
 within 55.6 ps by sign-off's check, and this spread is the skew that the
 front end and the demapper see across the block's ports.
 
-The committed models, written from the release's routed database, carry
-these clock tree paths (rising edge), which are the earliest and the latest
-arrival at the block's registers.
+The timing models carry the clock's arrival at the block's registers as
+clock tree paths (rising edge), the earliest with the SDC's early derate and
+the latest with its late one. From release 1.0's routed database (commit
+3ca2f6c) they are the following.
 
 ========= ============== ============== ================== ==================
 corner    ``clk``        ``clk``        ``ring_clk``       ``ring_clk``
           earliest, ps   latest, ps     earliest, ps       latest, ps
 ========= ============== ============== ================== ==================
-slow      223.0          301.9          67.1               78.9
-typical   179.6          252.4          56.3               66.9
-fast      157.3          228.0          50.9               61.2
+slow      211.9          317.0          63.8               82.8
+typical   170.6          265.0          53.5               70.2
+fast      149.4          239.4          48.4               64.3
 ========= ============== ============== ================== ==================
 
 On the same database our clock check measured 327.8 ps of insertion delay
 and 72.1 ps of skew at the slow corner, and 244.3 and 67.6 ps at the fast
-corner, with the SDC's derates, which the models leave out (run record
-"Full pass 4", Sign-off of the ECO's database). Sign-off put every
+corner, with the SDC's derates (run record "Full pass 4", Sign-off of the
+ECO's database). Sign-off put every
 register on a port path within 33.6 ps of the mean arrival, which is
 265.4 ps at the slow corner, 214.1 ps at the typical and 188.2 ps at the
 fast one.
@@ -143,7 +144,9 @@ Balancing at the top
 --------------------
 
 The models carry the block's clock latency on ``clk`` as
-``min_clock_tree_path`` and ``max_clock_tree_path``. The top builds its tree
+``min_clock_tree_path`` and ``max_clock_tree_path``. Since the derates move
+both ends outward, the midpoint of the two lies about 2 ps later than the
+midpoint of the nominal arrivals at every corner. The top builds its tree
 so that the block's ``clk`` pin is reached earlier than the top's own
 registers on these interfaces by the block's mean arrival, which lies between
 the two, because the port budgets assume that the front end and the demapper
@@ -151,51 +154,6 @@ are clocked at that mean. OpenROAD's tree builder reads these attributes from th
 unless it is given ``-no_insertion_delay``. After the tree, the top should
 check that its registers on the ``smp_``, ``coef_`` and ``sym`` paths line
 up with the block's mean arrival and not with one end of the range.
-
-Models against flat timing
---------------------------
-
-We compared the committed models with flat timing of the same routed netlist
-and parasitics under the same SDC, one corner at a time (``make
-views-compare``). The table gives the largest difference of one bit, model
-less flat, with the SDC's derates applied on the flat side.
-
-=============================================== ================ ================ ================
-arc                                             slow, ps         typical, ps      fast, ps
-=============================================== ================ ================ ================
-input setup check (``coef_``)                   -32.2            -23.7            -19.2
-input hold check (``smp_``)                     -24.0            -18.2            -15.2
-latest clock arrival                            -15.1            -12.6            -11.4
-earliest clock arrival                          +11.2            +9.0             +7.9
-late output (``sym1_``)                         +17.2            +11.3            +7.9
-early output, ``sym0_``                         +34.7            +25.7            +20.3
-early output, ``sym1_``                         +30.4            +22.3            +17.2
-early output, ``coef_ready``                    +123.9           +94.4            +81.7
-early output, ``ring_out``                      +22.4            +15.8            +12.7
-early output, ``scan_out`` on ``clk``           +34.9            +24.8            +19.5
-early output, ``scan_out[8]``                   +20.1            +14.7            +11.8
-=============================================== ================ ================ ================
-
-The figures are those of the committed models, from the release's routed
-database (``make views-compare`` on that database).
-
-The models carry no OCV derates, because ``write_timing_model`` leaves them
-out. Without derates the setup, hold and latency figures agree exactly, so
-those differences are the block's 5% and 10% derates. The model therefore
-asks up to 32.2 ps too little setup and 24.0 ps too little hold at the
-inputs. The late outputs are pessimistic and safe.
-
-Output hold in the model is optimistic. The model holds only the late
-clock-to-output and gives it for early paths too, so its earliest output
-change comes later than the real one, by 34.7 and 30.4 ps on the two lanes and
-123.9 ps on ``coef_ready`` at the slow corner. The difference stays without
-derates (130.4 ps on ``coef_ready`` at the slow corner). ``coef_ready`` is the
-one output that does not come straight from a register, since it is gated by
-the core reset synchronizer. The top should check hold on every path from the
-block's outputs with flat timing, that is the release netlist and SPEF with
-the block's SDC, or keep the table's early-output difference for the port and
-corner as extra hold margin. Input setup and hold at the block's pins need the
-same treatment, with the first two rows as the margin.
 
 Port budgets
 ============
@@ -230,6 +188,263 @@ The specification gives the scan ports no budget, so the SDC gives each way
 functional ports. The block was closed with a ``BUFx4_ASAP7_75t_R`` driving
 every input and 10 fF on every output, and the models' arcs take the top's
 real drivers and loads.
+
+Timing models
+=============
+
+The top times its paths to the block with Liberty models in place of the
+block's netlist. Each corner has a late model and an early model, which
+``make views`` writes from the routed database and ``make views-compare``
+checks against flat timing of the same database.
+
+===================================== ========================= ==============================================
+file                                  read with                 holds
+===================================== ========================= ==============================================
+``karoo_fde_slow.lib``,               ``read_liberty -max``     setup and hold checks, latest clock-to-output,
+``karoo_fde_typical.lib``,                                      largest output slews, clock tree paths
+``karoo_fde_fast.lib``
+``karoo_fde_slow_early.lib``,         ``read_liberty -min``     the same checks, earliest clock-to-output,
+``karoo_fde_typical_early.lib``,                                smallest output slews, the same clock tree
+``karoo_fde_fast_early.lib``                                    paths
+===================================== ========================= ==============================================
+
+How the models are made
+-----------------------
+
+One OpenROAD session a corner (``scripts/write_liberty.tcl``) reads the
+final database and SPEF with the kit's libraries of that corner and the
+functional SDC, with ``scan_en`` held at 0 and without ``set_driving_cell``.
+It measures every arc at the block's pins with the SDC's derates
+(``scripts/port_arcs.tcl``) and keeps the figures in
+``build/views/arcs/flat_CORNER.tsv``. ``write_timing_model`` then gives the
+model's ports and arcs, and the script replaces every figure in them with the
+measured one. One corner a session matters, since with several corners
+loaded the fast model got the slow corner's clock-to-output.
+
+=================== ======================================= ==================================================
+arc                 in the model                            figure
+=================== ======================================= ==================================================
+input setup         ``setup_rising``, one value for a       the largest over the pin's registers of the data
+                    rising and one for a falling input      delay from the pin, less the capture clock's
+                                                            latency, plus the setup or recovery time
+input hold          ``hold_rising``, as above               the largest over the pin's registers of the
+                                                            capture clock's latency, less the data delay,
+                                                            plus the hold time
+clock-to-output     ``rising_edge``, over the output load   the latest arrival after the clock edge at the
+                                                            clock pin (late model), or the earliest (early
+                                                            model)
+output slew         ``rise_transition``,                    the largest (late model) or the smallest (early
+                    ``fall_transition``                     model)
+clock tree path     ``min_clock_tree_path``,                the earliest and the latest clock arrival at the
+                    ``max_clock_tree_path``                 block's registers
+=================== ======================================= ==================================================
+
+Every figure takes the derate that makes it worse, so a setup figure has the
+data delay derated late and the clock latency early, and a hold figure the
+other way round. The setup arcs of ``rst_n`` and ``ring_rst_n`` are the
+recovery checks at their synchronizers in the same form.
+
+The clock-to-output and slew tables run over 2.88, 5.76, 10, 23.04, 46.08,
+92.16 and 184.32 fF, the kit's load axis of the output buffers with the
+SDC's 10 fF in place of 11.52 fF. The session also measures at the midpoints
+between these loads. Where flat timing bows away from the straight line that
+OpenSTA interpolates, both ends of that segment move outward by the gap, so
+the tables stay on the safe side at the midpoints as well. Note that OpenSTA keeps a net's
+parasitics reduced with the load of its first delay calculation, so the
+session reads the SPEF again after each ``set_load``. Without that, every
+load below the SDC's 10 fF gave the 10 fF figures. The output pins carry no
+capacitance, because OpenSTA adds an output pin's capacitance to the load
+that the pin drives, and the flat figures already include the block's own
+net up to the pin.
+
+``make views-build`` took about 28 minutes for the three corners on release
+1.0's database, nearly all of it in these sessions, which read the SPEF
+again 13 times each.
+
+Reading the models at the top
+-----------------------------
+
+The top reads the late model with ``-max`` and the early one with ``-min``.
+The block's derates are already in every figure, so the top puts a derate of
+1.0 on the model's own arcs and keeps its own derates for its cells and
+nets. In OpenSTA, for the slow corner:
+
+.. code-block:: tcl
+
+   read_liberty -max views/karoo_fde_slow.lib
+   read_liberty -min views/karoo_fde_slow_early.lib
+   read_verilog baseband_top.v
+   link_design baseband_top
+   read_spef baseband_top.spef
+   read_sdc baseband_top.sdc
+
+   # the block's derates are inside its models
+   set block_models [get_lib_cells */karoo_fde]
+   foreach type {-cell_delay -cell_check} {
+       set_timing_derate -early $type 1.0 $block_models
+       set_timing_derate -late $type 1.0 $block_models
+   }
+
+Both models carry the same checks, so a top that reads the late model alone
+still gets setup and hold at the pins right, but it then takes the late
+clock-to-output for early paths and hides hold on the paths from the block.
+A top that leaves its own delay derate on the models only moves their
+clock-to-output outward, which costs margin. A ``-cell_check`` derate would
+scale the check values, some of which are negative (``rst_n``), so we ask for
+1.0 on both. We read the models one corner a session, which is how the
+comparison below reads them, and have not tried several corners in one
+session.
+
+Models against flat timing
+--------------------------
+
+``make views-compare`` reads each corner's pair as above, on a wrapper with
+the block's ports and the functional SDC, times every arc and compares it
+with the flat figures of the model writer's session. It fails on any figure
+that lies on the optimistic side by more than 1 ps, on an arc that one side
+has and the other lacks, and on a figure that it cannot read. That includes a
+garbled table entry, which OpenSTA reads as 0 with only a warning. The
+reports in ``build/views/compare/`` give a table by arc and interface and end
+in a verdict line. ``make views-compare-negative`` checks that a slow model
+with one setup value 2 ps short fails.
+
+On release 1.0's database (commit 3ca2f6c) every corner passed, with 3,238
+figures a corner and none optimistic. The least pessimism is 0.0 ps in every
+arc class at every corner. The table gives the largest pessimism, model
+against flat timing, of one bit and transition.
+
+======================================== ============ ============ ============
+arc                                      slow, ps     typical, ps  fast, ps
+======================================== ============ ============ ============
+input setup                              0.0          0.0          0.0
+input hold                               0.0          0.0          0.0
+late clock-to-output at 10 fF            0.4          0.3          0.2
+late clock-to-output, any load           10.1         10.7         10.8
+early clock-to-output at 10 fF           0.2          0.1          0.1
+early clock-to-output, any load          9.1          9.6          9.8
+clock tree paths                         0.0          0.0          0.0
+======================================== ============ ============ ============
+
+Up to 23 fF the output tables lie within 0.8 ps of flat timing at every
+corner. The larger figures come from the midpoint correction on the
+segments above 46 fF.
+
+The same comparison fails release 1.0's models, each read for both ``-min``
+and ``-max`` as a top reads a single model. The table gives the largest
+optimism of one bit and transition.
+
+======================================== ============ ============ ============
+arc                                      slow, ps     typical, ps  fast, ps
+======================================== ============ ============ ============
+input setup                              -32.2        -23.7        -19.2
+input hold                               -26.6        -19.6        -16.0
+late clock-to-output at 10 fF            -17.7        -14.4        -12.7
+late clock-to-output, any load           -244.9       -267.2       -281.7
+early clock-to-output (``coef_ready``)   -153.9       -120.6       -102.5
+latest clock arrival                     -16.6        -13.6        -12.1
+earliest clock arrival                   -12.2        -9.5         -8.1
+======================================== ============ ============ ============
+
+These are larger than the figures that we gave for the same models before,
+because the comparison now takes each transition apart and puts no derate on
+the model's arcs. The late clock-to-output of those models fell short at
+large loads, since ``write_timing_model`` takes the slope of its tables from
+the output buffer's own table.
+
+What the models leave out
+-------------------------
+
+Every figure is taken with ideal edges at the block's pins, because the
+SDC's ``set_driving_cell`` is left out, and the checks are single values
+that do not follow the slew at the pin. A slower edge moves the figures. We
+measured how far in one session at the slow corner on release 1.0's
+database, outside ``make``, with the SDC's ``BUFx4_ASAP7_75t_R`` on the pins.
+
+============================================ ============================ ==================
+pins driven by ``BUFx4_ASAP7_75t_R``         figure                       change, ps
+============================================ ============================ ==================
+data inputs                                  input setup                  +5.5 to +31.7
+data inputs                                  input hold                   -28.6 to -4.3
+data inputs and ``clk`` (20.3 ps edge)       latest clock arrival         +10.8
+data inputs and ``clk``                      late clock-to-output         +10.9
+data inputs and ``clk``                      input hold                   up to +6.5
+data inputs and ``ring_clk`` (53.9 ps edge)  latest clock arrival         +28.2
+data inputs and ``ring_clk``                 late clock-to-output         +28.3
+data inputs and ``ring_clk``                 input hold                   up to +15.0
+============================================ ============================ ==================
+
+The largest setup change is on ``smp_valid``. So the models bound the block only for edges as fast as the ones that they
+were measured with. The top should keep these changes as margin where its
+edges at the block's pins are slower, in particular on ``ring_clk`` and the
+sample inputs, or time those paths with the netlist, the SPEF and the SDC.
+Setup arcs indexed by the data slew, and hold and clock-to-output indexed by
+the clock slew, would close this, and ``write_timing_model`` does not write
+them.
+
+The checks and clock-to-output take the block's clock path whole, so the top
+gets no credit for clock path that it shares with the block, which is
+pessimistic. The asynchronous path from ``rst_n`` through the synchronizer's
+set pin to ``coef_ready`` is in neither the models nor flat timing, since
+OpenSTA finds no path from ``rst_n`` to ``coef_ready``. Outside 2.88 to
+184.32 fF OpenSTA extrapolates the output tables, which the comparison does
+not check. The models are written in ``func`` only (Modes and scan).
+
+Constraints for the top
+=======================
+
+``karoo_fde_func.sdc`` and ``karoo_fde_shift.sdc`` hold the block's two
+modes as plain SDC for the top, in ps and fF. ``scripts/write_top_sdc.tcl``
+writes them from ``flow/constraints/func.sdc`` and ``shift.sdc`` on the
+routed database. It reads each mode in one sta session per corner, the way
+sign-off does (clock tree built, ``scan_en`` held at 0 in the functional
+mode and at 1 in scan shift), records every SDC command with the values it
+was given and writes the commands out with numbers and object queries only.
+Nothing is sourced and no variable or environment setting is left. Each file
+holds the clocks and their uncertainties, propagated clocks, the case analysis
+on ``scan_en``, driving cells and loads, the derates, every port delay and
+every exception, with the reasons from the flow's SDC kept as comments. Its
+first line names the generator and the database it was resolved on.
+
+The port budgets count from the mean clock arrival at the registers. In the
+flow's SDC the sign-off helper finds the register nearest that mean in each
+session, so each corner can get a different one. A plain file can name only
+one, so the generator picks the register whose early and late arrivals stay
+closest to each corner's own pick at all three corners. On release 1.0 that
+is exact for ``ring_clk`` (``u_ring.chain[19]``) and within 0.80 ps in the
+functional mode and 0.83 ps in scan shift for ``clk``. A port path on ``clk``
+can therefore move by up to that much against the block's own SDC, and the
+top should take the budgets as good to 1 ps.
+
+``make -j2 views-sdc-check`` reads each file in sta on the final netlist and
+its SPEF, one mode and corner per session, with the kit's slow, typical and
+fast Liberty and the macros' views. It compares the worst setup and hold
+slack and every port's slack with those of the block's own SDC read in the
+same session setup. It fails on a warning or error while reading, a query
+that matches nothing, a line that is not plain SDC, a change in what
+``check_setup`` reports, or a slack that differs by more than 1.0 ps.
+``make views-sdc-check-negative`` moves the sample input budget by 5 ps and
+must see the check fail. On the release 1.0 database (commit 3ca2f6c) it
+gives these figures (ps, top less block):
+
+====== ======= ======== ======== ======= ======== ======== ======= ============= ===================
+mode   corner  setup,   setup,   diff.   hold,    hold,    diff.   largest port  at
+               block    top              block    top              difference
+====== ======= ======== ======== ======= ======== ======== ======= ============= ===================
+func   slow       1.483    1.483   0.000   27.882   27.882   0.000         0.773 setup coef_data[17]
+func   typical  188.284  188.398   0.114   12.988   12.988   0.000        -0.429 hold sym0_valid
+func   fast     272.956  272.154  -0.802    3.817    3.817   0.000        -0.802 setup coef_data[35]
+shift  slow     952.315  952.315   0.000   34.001   34.001   0.000        -0.828 setup coef_data[22]
+shift  typical 1003.808 1003.808   0.000   17.826   17.826   0.000         0.359 setup scan_in[5]
+shift  fast    1032.689 1032.689   0.000   10.131   10.131   0.000         0.830 setup coef_data[11]
+====== ======= ======== ======== ======= ======== ======== ======= ============= ===================
+
+Register paths set the worst slack everywhere except in the functional mode
+at the typical and fast corners, where ``coef_valid`` sets the worst setup
+slack, so those two differences are the reference register's. Neither file
+gave a warning or an unmatched query. With each corner's own register instead
+(the generator takes a corner as its last argument) every slack of the
+functional mode matches to 0.001 ps, so the reference register is the only
+difference.
 
 Modes and scan
 ==============
@@ -341,21 +556,30 @@ Views
 
 ``make views`` builds every view from the release's routed database (the
 flow's final results after the ECO) into ``build/views`` and copies the
-abstract and the three timing models into ``views/``. Sign-off compares
-those four with the ones that it builds. The other views are build products
-and are never committed. The views now in ``views/`` are release 1.0's.
+abstract and the six timing models into ``views/``. Sign-off compares
+those with the ones that it builds. The other views are build products
+and are never committed. The abstract in ``views/`` is release 1.0's. The
+timing models there are release 1.0's too, from the earlier Liberty script,
+which wrote one model a corner without the derates, until ``make views``
+writes them again.
 
 ==================== ================================ =========================================================== ===========
 view                 file                             how it is made                                              kept
 ==================== ================================ =========================================================== ===========
 layout               ``karoo_fde.gds``                copy of the flow's final GDS                                built
 abstract             ``karoo_fde.lef``                ``scripts/write_abstract.tcl`` on the final database        ``views/``
-timing, slow         ``karoo_fde_slow.lib``           ``scripts/write_liberty.tcl`` at 0.63 V and 100 C           ``views/``
-timing, typical      ``karoo_fde_typical.lib``        ``scripts/write_liberty.tcl`` at 0.70 V and 25 C            ``views/``
-timing, fast         ``karoo_fde_fast.lib``           ``scripts/write_liberty.tcl`` at 0.77 V and 0 C             ``views/``
+timing, slow         ``karoo_fde_slow.lib``,          ``scripts/write_liberty.tcl`` at 0.63 V and 100 C           ``views/``
+                     ``karoo_fde_slow_early.lib``
+timing, typical      ``karoo_fde_typical.lib``,       ``scripts/write_liberty.tcl`` at 0.70 V and 25 C            ``views/``
+                     ``karoo_fde_typical_early.lib``
+timing, fast         ``karoo_fde_fast.lib``,          ``scripts/write_liberty.tcl`` at 0.77 V and 0 C             ``views/``
+                     ``karoo_fde_fast_early.lib``
+flat port arcs       ``arcs/flat_slow.tsv``,          ``scripts/write_liberty.tcl``, read by                      built
+                     ``arcs/flat_typical.tsv``,       ``make views-compare``
+                     ``arcs/flat_fast.tsv``
 netlist              ``karoo_fde.v``                  copy of the final netlist                                   built
 parasitics           ``karoo_fde.spef``               copy of the final extraction                                built
-constraints          ``karoo_fde_func.sdc``,          copies of the constraints by mode                           built
+constraints          ``karoo_fde_func.sdc``,          ``scripts/write_top_sdc.tcl``, plain SDC by mode            built
                      ``karoo_fde_shift.sdc``
 approved-list report ``karoo_fde_cells.rpt``          ``scripts/cell_report.tcl`` on the final netlist            built
 ==================== ================================ =========================================================== ===========
@@ -365,16 +589,7 @@ drops the implant layers and M9, and checks that every signal pin is on the
 die edge, that M9 holds nothing but the supply pins and that the pins match
 the block's ports.
 
-The Liberty script runs ``write_timing_model`` on the final database with its
-SPEF, one corner per session. With several corners loaded, the fast model
-would get the slow corner's clock-to-output and hide hold at the top. It reads
-the functional SDC as sign-off does, with ``scan_en`` held at 0, and without
-``set_driving_cell``, since the clock port's driver would otherwise count
-into every arc.
+Timing models describes the Liberty script and the comparison.
 
 The flow extracts once with the kit's single set of RC rules, so the one
-SPEF serves every corner. The SDCs source the sign-off tool's
-``/opt/signoff/sdc.tcl`` for the reference pin at the mean arrival. A session
-that reads them needs that file and must set ``::clock_tree_built`` to 1, or
-the clocks stay ideal and the port budgets count from the clock edge at the
-pin.
+SPEF serves every corner. Constraints for the top describes the SDCs.

@@ -1,31 +1,59 @@
-# The timing model of karoo_fde against flat timing of its routed netlist
+# The timing models of karoo_fde against flat timing of its routed netlist
 
+# The flat figures come from the model writer's session on the routed
+# database with the SDC's derates. Here the top's reading of the models is
+# timed: the late model read with -max and the early one with -min, the
+# SDC's derates on the top's own cells and none on the model's arcs, since
+# the block's derates are inside them.
 set corner $::env(VIEWS_CORNER)
-set side $::env(VIEWS_SIDE)
-set folder $::env(VIEWS_COMPARE)
-file mkdir $folder
+set report $::env(VIEWS_REPORT)
+file mkdir [file dirname $report]
+file delete $report
+source [file join [file dirname [info script]] port_arcs.tcl]
 
-set kit_corner [dict get {slow WC typical TC fast BC} $corner]
-source $::env(PLATFORM_TCL)
-read_lef $::env(TECH_LEF)
-if {$side eq "flat"} {
-    read_lef $::env(SC_LEF)
-    foreach lef $::env(ADDITIONAL_LEFS) { read_lef $lef }
-} else {
+# Any error ends in a FAIL verdict, so a comparison that cannot run never passes.
+proc fail {message} {
+    global report corner
+    set channel [open $report w]
+    puts $channel "karoo_fde timing models against flat timing at the $corner corner"
+    puts $channel ""
+    puts $channel "FAIL: the comparison did not run: $message"
+    close $channel
+    puts "FAIL: the comparison did not run: $message"
+    exit 1
+}
+
+set unreadable {}
+if {[catch {
+    set flat [read_arcs $::env(VIEWS_ARCS)]
+
+    # OpenSTA reads a garbled table entry as 0 with only a warning
+    foreach file [list $::env(VIEWS_LIBERTY) $::env(VIEWS_LIBERTY_EARLY)] {
+        set channel [open $file r]
+        set number 0
+        set pin ""
+        while {[gets $channel line] >= 0} {
+            incr number
+            regexp {^\s*pin\s*\(\s*"([^"]+)"} $line -> pin
+            if {![regexp {^\s*values\s*\(\s*"([^"]*)"} $line -> text]} continue
+            foreach entry [split $text ,] {
+                if {![is_figure [string trim $entry]]} {
+                    lappend unreadable "[file tail $file] line $number on $pin: '[string trim $entry]'"
+                }
+            }
+        }
+        close $channel
+    }
+
+    set kit_corner [dict get {slow WC typical TC fast BC} $corner]
+    source $::env(PLATFORM_TCL)
+    read_lef $::env(TECH_LEF)
     read_lef $::env(VIEWS_LEF)
-}
-foreach lib [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty $lib
-}
-
-# The flat side runs first and leaves its figures for the model side, which
-# prints the table
-if {$side eq "flat"} {
-    read_verilog $::env(VIEWS_NETLIST)
-    link_design karoo_fde
-    read_spef $::env(VIEWS_SPEF)
-} else {
-    read_liberty $::env(VIEWS_LIBERTY)
+    foreach lib [concat $::env(${kit_corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+        read_liberty $lib
+    }
+    read_liberty -max $::env(VIEWS_LIBERTY)
+    read_liberty -min $::env(VIEWS_LIBERTY_EARLY)
 
     # wrapper with the block's ports
     set channel [open $::env(VIEWS_NETLIST) r]
@@ -39,9 +67,9 @@ if {$side eq "flat"} {
         }
     }
     close $channel
+    set wrapper [file rootname $report]_top.v
     set connections {}
     foreach name $names { lappend connections "    .$name\($name\)" }
-    set wrapper $folder/karoo_fde_top_$corner.v
     set channel [open $wrapper w]
     puts $channel "module karoo_fde_top ([join $names {, }]);"
     puts $channel [join $declarations \n]
@@ -50,197 +78,185 @@ if {$side eq "flat"} {
     close $channel
     read_verilog $wrapper
     link_design karoo_fde_top
-}
 
-# functional mode as sign-off reads it
-# The flow's environment leaves scan_en free for hold repair, and sign-off
-# holds it at 0 in this mode, so we drop the flow's setting.
-unset -nocomplain ::env(KAROO_SCAN_EN_FREE)
-set ::clock_tree_built 1
-read_sdc $::env(VIEWS_SDC)
+    # functional mode as sign-off reads it
+    unset -nocomplain ::env(KAROO_SCAN_EN_FREE)
+    set ::clock_tree_built 1
+    read_sdc $::env(VIEWS_SDC)
 
-set clock_ports {}
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
-}
+    # no derate on the model's own arcs
+    set model_cells [get_lib_cells */karoo_fde]
+    foreach type {-cell_delay -cell_check} {
+        set_timing_derate -early $type 1.0 $model_cells
+        set_timing_derate -late $type 1.0 $model_cells
+    }
 
-# Arcs as write_timing_model forms them: an input's setup is its data delay
-# less the capture clock's latency plus the register's setup time, and its
-# hold the latency less the data delay plus the hold time. Both sides read
-# the same SDC, so the port delays, which follow the clock latency on the
-# flat side only, drop out. Recovery and removal count as setup and hold.
-proc port_arcs {} {
-    global clock_ports
-    set rows {}
-    foreach port [all_inputs] {
-        set name [get_full_name $port]
-        if {$name in $clock_ports} continue
-        foreach path_end [find_timing_paths -from $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
-            if {![$path_end is_check]} continue
-            set kind [dict get {setup setup recovery setup hold hold removal hold} [$path_end check_role]]
-            set start [get_property [lindex [get_property $path_end points] 0] arrival]
-            set data [expr {[sta::time_sta_ui [$path_end data_arrival_time]] - $start}]
-            set latency [sta::time_sta_ui [$path_end target_clk_delay]]
-            set margin [sta::time_sta_ui [$path_end margin]]
-            if {$kind eq "setup"} {
-                set value [expr {$data - $latency + $margin}]
-            } else {
-                set value [expr {$latency - $data + $margin}]
+    # model figures at the loads of the flat table
+    set model [input_arcs]
+    set loads {}
+    dict for {key value} $flat {
+        if {[lindex $key 0] eq "late"} { dict set loads [lindex $key 4] 1 }
+    }
+    foreach load [lsort -real [dict keys $loads]] {
+        set_load $load [all_outputs]
+        set model [dict merge $model [output_arcs $load]]
+    }
+
+    # clock tree paths as written, since timing does not use them
+    set clock_of {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] { dict set clock_of [get_full_name $source] [get_name $clock] }
+    }
+    set seen {}
+    foreach file [list $::env(VIEWS_LIBERTY) $::env(VIEWS_LIBERTY_EARLY)] {
+        set channel [open $file r]
+        set pin ""
+        set kind ""
+        set sense ""
+        while {[gets $channel line] >= 0} {
+            if {[regexp {^\s*pin\s*\(\s*"([^"]+)"} $line -> pin] || [regexp {^\s*timing\s*\(\s*\)} $line]} {
+                set kind ""
+                set sense ""
+            } elseif {[regexp {timing_sense\s*:\s*(\w+)} $line -> sense]} {
+            } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> extreme]} {
+                set kind [dict get {min "latency early" max "latency late"} $extreme]
+            } elseif {$kind ne "" && [regexp {^\s*cell_(rise|fall)} $line -> rf]} {
+            } elseif {$kind ne "" && [regexp {^\s*values\s*\(\s*"([^"]*)"} $line -> text]} {
+                if {$sense ne "positive_unate"} { error "$file: $sense clock tree path on $pin" }
+                if {![is_figure $text]} { error "$file: unreadable clock tree path '$text' on $pin" }
+                set key [list $kind $pin [dict get $clock_of $pin] $rf -]
+                # both files must hold it, and the worse of the two counts
+                set worst [expr {$kind eq "latency late" ? "min" : "max"}]
+                if {[dict exists $model $key]} { set text [tcl::mathfunc::$worst $text [dict get $model $key]] }
+                dict set model $key $text
+                dict incr seen $key
             }
-            lappend rows [list $kind $name [get_name [$path_end target_clk]] $value]
         }
+        close $channel
     }
-    foreach port [all_outputs] {
-        set name [get_full_name $port]
-        foreach path_end [find_timing_paths -to $port -path_delay min_max -group_path_count 1 -endpoint_path_count 1] {
-            set clock [get_property $path_end startpoint_clock]
-            if {$clock eq ""} continue
-            set kind [expr {[$path_end min_max] eq "max" ? "output late" : "output early"}]
-            lappend rows [list $kind $name [get_name $clock] [sta::time_sta_ui [$path_end data_arrival_time]]]
-        }
+    dict for {key count} $seen {
+        if {$count != 2} { error "clock tree path $key is in one model file only" }
     }
-    return $rows
+    write_arcs $model [file rootname $report]_model.tsv
+} message]} {
+    fail $message
 }
 
-# clock latency at the registers, or the model's clock tree paths
-proc latencies {} {
-    global side
-    set rows {}
-    if {$side eq "flat"} {
-        foreach clock [all_clocks] {
-            set name [get_name $clock]
-            set early {}
-            set late {}
-            foreach pin [all_registers -clock_pins -rise_clock $name] {
-                set min [get_property $pin arrival_min_rise]
-                set max [get_property $pin arrival_max_rise]
-                # An unclocked pin reads -inf, which Tcl takes for a number
-                if {![string is double -strict $max] || abs($max) > 1e6} continue
-                lappend early $min
-                lappend late $max
-            }
-            lappend rows [list "latency early" $name $name [tcl::mathfunc::min {*}$early]]
-            lappend rows [list "latency late" $name $name [tcl::mathfunc::max {*}$late]]
-        }
-        return $rows
-    }
-    set channel [open $::env(VIEWS_LIBERTY) r]
-    set pin ""
-    set kind ""
-    set sense ""
-    set wanted 0
-    while {[gets $channel line] >= 0} {
-        if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-            set kind ""
-        } elseif {[regexp {timing_sense\s*:\s*(\w+)} $line -> sense]} {
-        } elseif {[regexp {timing_type\s*:\s*(min|max)_clock_tree_path} $line -> extreme]} {
-            set kind [dict get {min "latency early" max "latency late"} $extreme]
-        } elseif {$kind ne "" && $sense eq "positive_unate" && [regexp {^\s*cell_rise} $line]} {
-            set wanted 1
-        } elseif {$wanted && [regexp {values\s*\(\s*"\s*([-0-9.eE+]+)} $line -> value]} {
-            lappend rows [list $kind $pin $pin $value]
-            set wanted 0
-            set kind ""
-        }
-    }
-    close $channel
-    return $rows
-}
-
-set rows {}
-foreach row [port_arcs] { lappend rows [list ocv {*}$row] }
-foreach row [latencies] { lappend rows [list ocv {*}$row] }
-unset_timing_derate
-foreach row [port_arcs] { lappend rows [list nominal {*}$row] }
-foreach row [latencies] { lappend rows [list nominal {*}$row] }
-
-set channel [open $folder/${side}_$corner.tsv w]
-foreach row $rows { puts $channel [join $row \t] }
-close $channel
-puts "$side $corner: [llength $rows] figures in $folder/${side}_$corner.tsv"
-if {$side eq "flat"} { exit }
-
-# table by interface: the worst bit of each, and the largest difference of a bit
+# How far each model figure lies on the safe side of the flat one: a later
+# setup, hold, late output and late latency, an earlier early output and
+# early latency.
+set kinds {setup hold late early "latency late" "latency early"}
+set early_kinds {early "latency early"}
 proc interface {port} {
-    if {$port in {clk ring_clk}} { return $port }
-    regsub {_.*} $port {_*} port
-    return $port
-}
-# For setup and late outputs the largest value is the worst, for hold too.
-# For early outputs and early latency it is the smallest.
-proc worst {kind values} {
-    if {$kind in {"output early" "latency early"}} { return [tcl::mathfunc::min {*}$values] }
-    return [tcl::mathfunc::max {*}$values]
+    if {$port in {clk ring_clk rst_n ring_rst_n} || ![regexp {^([a-z0-9]+_)} $port -> prefix]} { return $port }
+    return "$prefix*"
 }
 
-set figures {}
-foreach source {flat model} {
-    set channel [open $folder/${source}_$corner.tsv r]
-    while {[gets $channel line] >= 0} {
-        lassign [split $line \t] pass kind port clock value
-        dict set figures $pass $kind $port $clock $source $value
+if {[catch {
+    set rows {}
+    set missing {}
+    dict for {key value} $flat {
+        lassign $key kind port clock rf load
+        if {$kind ni $kinds} continue
+        if {![dict exists $model $key]} {
+            lappend missing "in the model: $key"
+            continue
+        }
+        set figure [dict get $model $key]
+        if {![is_figure $figure] || abs($figure) > 1e6} {
+            lappend unreadable "$key: '$figure'"
+            continue
+        }
+        set pessimism [expr {$kind in $early_kinds ? $value - $figure : $figure - $value}]
+        lappend rows [list $kind [interface $port] $clock $port $rf $load $value $figure $pessimism]
     }
-    close $channel
-}
+    dict for {key value} $model {
+        if {[lindex $key 0] in $kinds && ![dict exists $flat $key]} { lappend missing "in the flat timing: $key" }
+    }
 
-set order {setup hold "output late" "output early" "latency late" "latency early"}
-set table {}
-set missing {}
-foreach kind $order {
+    # table by arc class and interface at the SDC's load, with the least and
+    # most pessimism over every bit, transition and load
+    set sdc_load 10
     set groups {}
-    foreach pass {ocv nominal} {
-        if {![dict exists $figures $pass $kind]} continue
-        dict for {port clocks} [dict get $figures $pass $kind] {
-            dict for {clock sources} $clocks {
-                set key [list [interface $port] $clock]
-                if {![dict exists $sources flat] || ![dict exists $sources model]} {
-                    lappend missing "$kind $port $clock ([dict keys $sources] only)"
-                    continue
-                }
-                set flat [dict get $sources flat]
-                set model [dict get $sources model]
-                dict lappend groups $key $pass $flat $model
-            }
-        }
+    foreach row $rows {
+        lassign $row kind group clock port rf load value figure pessimism
+        dict lappend groups [list $kind $group $clock] $row
     }
-    foreach key [lsort [dict keys $groups]] {
-        set line [list $kind {*}$key]
-        foreach pass {ocv nominal} {
-            set flats {}
-            set models {}
-            set difference 0.0
-            foreach {entry_pass flat model} [dict get $groups $key] {
-                if {$entry_pass ne $pass} continue
-                lappend flats $flat
-                lappend models $model
-                if {abs($model - $flat) > abs($difference)} { set difference [expr {$model - $flat}] }
-            }
-            if {abs($difference) < 0.05} { set difference 0.0 }
-            lappend line [worst $kind $flats] [worst $kind $models] $difference
-        }
-        lappend table $line
-    }
-}
-
-set lines {}
-lappend lines "karoo_fde timing model against flat timing at the $corner corner (ps)"
-lappend lines ""
-lappend lines [format "%-13s %-14s %-9s | %27s | %27s" "" "" "" "with the SDC's derates" "without derates"]
-lappend lines [format "%-13s %-14s %-9s | %8s %8s %9s | %8s %8s %9s" arc ports clock flat model difference flat model difference]
-foreach line $table {
-    lappend lines [format "%-13s %-14s %-9s | %8.1f %8.1f %9.1f | %8.1f %8.1f %9.1f" {*}$line]
-}
-lappend lines ""
-lappend lines "Each figure is the worst bit of the interface, and each difference the largest of"
-lappend lines "one bit, model less flat. Setup and hold are check values at the port against the"
-lappend lines "clock pin, outputs the arrival after the clock edge at the clock pin. The model"
-lappend lines "holds only the late clock-to-output, which it also gives for early paths."
-if {[llength $missing]} {
+    set optimistic {}
+    set lines {}
+    lappend lines "karoo_fde timing models against flat timing at the $corner corner (ps)"
     lappend lines ""
-    lappend lines "Figures on one side only:"
-    foreach item [lsort -unique $missing] { lappend lines "  $item" }
+    lappend lines "models: [file tail $::env(VIEWS_LIBERTY)] (read_liberty -max), [file tail $::env(VIEWS_LIBERTY_EARLY)] (read_liberty -min),"
+    lappend lines "no derate on the model's arcs; flat: [file tail $::env(VIEWS_ARCS)], routed netlist, SPEF and the SDC's derates"
+    lappend lines ""
+    lappend lines [format "%-13s %-10s %-9s | %8s %8s %10s | %10s %10s" arc ports clock flat model "most" "least" "most"]
+    lappend lines [format "%-13s %-10s %-9s | %8s %8s %10s | %10s %10s" "" "" "" "" "" "pessimism" "pessimism" "pessimism"]
+    lappend lines [format "%-13s %-10s %-9s | %28s | %21s" "" "" "" "at the SDC's 10 fF" "at every load"]
+    foreach kind $kinds {
+        foreach key [lsort [dict keys $groups]] {
+            if {[lindex $key 0] ne $kind} continue
+            set flats {}
+            set figures {}
+            set near {}
+            set least {}
+            set most {}
+            foreach row [dict get $groups $key] {
+                lassign $row kind group clock port rf load value figure pessimism
+                if {$load eq "-" || $load == $sdc_load} {
+                    lappend flats $value
+                    lappend figures $figure
+                    if {$near eq "" || $pessimism > $near} { set near $pessimism }
+                }
+                if {$least eq "" || $pessimism < $least} { set least $pessimism }
+                if {$most eq "" || $pessimism > $most} { set most $pessimism }
+                if {$pessimism < -1.0} {
+                    lappend optimistic [list $pessimism [format "%-13s %-16s %-9s %-4s load %-6s %8.1f" $kind $port $clock $rf $load $pessimism]]
+                }
+            }
+            set worst [expr {$kind in $early_kinds ? "min" : "max"}]
+            # rounding noise reads as 0.0, not -0.0
+            foreach name {near least most} {
+                if {abs([set $name]) < 0.05} { set $name 0.0 }
+            }
+            lappend lines [format "%-13s %-10s %-9s | %8.1f %8.1f %10.1f | %10.1f %10.1f" {*}$key \
+                [tcl::mathfunc::$worst {*}$flats] [tcl::mathfunc::$worst {*}$figures] $near $least $most]
+        }
+    }
+    lappend lines ""
+    lappend lines "Flat and model give the worst bit of each interface, outputs at the SDC's 10 fF."
+    lappend lines "Pessimism is how far the model lies on the safe side of flat timing for one bit and"
+    lappend lines "transition: a larger setup, hold, late output or late latency, an earlier early"
+    lappend lines "output or early latency. Below -1.0 ps the model is optimistic. Every load is the"
+    lappend lines "table's loads and the midpoints between them."
+    # The report lists the first 30 of each kind of fault, the list file all of them.
+    set listing {}
+    foreach {title items} [list "Optimistic by more than 1 ps" [lmap item [lsort -real -index 0 $optimistic] {lindex $item 1}] \
+                               "Missing arcs" [lsort $missing] "Unreadable figures" [lsort $unreadable]] {
+        if {![llength $items]} continue
+        lappend lines ""
+        lappend lines "$title ([llength $items], the first [expr {min(30, [llength $items])}] here):"
+        foreach item [lrange $items 0 29] { lappend lines "  $item" }
+        lappend listing "$title ([llength $items]):"
+        foreach item $items { lappend listing "  $item" }
+    }
+    set channel [open [file rootname $report]_faults.txt w]
+    puts $channel [join $listing \n]
+    close $channel
+    lappend lines ""
+    set failures [expr {[llength $optimistic] + [llength $missing] + [llength $unreadable]}]
+    if {![llength $rows]} {
+        lappend lines "FAIL: no figure compared at the $corner corner"
+        set failures 1
+    } elseif {$failures} {
+        lappend lines "FAIL: [llength $optimistic] optimistic, [llength $missing] missing and [llength $unreadable] unreadable of [llength $rows] figures at the $corner corner"
+    } else {
+        lappend lines "PASS: [llength $rows] figures at the $corner corner, none optimistic by more than 1 ps"
+    }
+} message]} {
+    fail $message
 }
-set channel [open $folder/$corner.rpt w]
+set channel [open $report w]
 puts $channel [join $lines \n]
 close $channel
 puts [join $lines \n]
+exit [expr {$failures ? 1 : 0}]
