@@ -1,8 +1,10 @@
 # Routed-database ECO: the last setup, hold, slew and clock-slew misses
 #
 # Runs on the base variant's routed database with its extracted parasitics,
-# and writes 6_1_fill.odb of the eco variant for the final report and GDS.
+# and leaves the repaired and legalized database, with the changed nets'
+# wires removed, for the ECO's routing (flow/eco_route.tcl).
 
+set start [clock seconds]
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -16,6 +18,7 @@ foreach corner {slow fast} {
 source $::env(FASTROUTE_TCL)
 
 set block [ord::get_db_block]
+
 proc cell_state {} {
   set state [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
@@ -148,12 +151,14 @@ puts [format "Clock leaves slowed: %d, skew %.1f ps" [dict size $slowed] $skew]
 # 65 ps at the slow one. The latest leaves are split while they are within
 # 10 ps of the latest register and over the 330 ps that we aim at.
 set split_slew 58.0
+set clock_wire_capacitance 0.144549
 set split_window 10.0
 set insertion_aim 330.0
 set leaves [karoo_leaves]
 set latest [tcl::mathfunc::max {*}[lmap figures [dict values $leaves] {lindex $figures 1}]]
 set split_slow 0
 set split_late 0
+set split_nets {}
 dict for {leaf figures} $leaves {
   lassign $figures earliest last worst
   set inst [$block findInst $leaf]
@@ -177,9 +182,26 @@ dict for {leaf figures} $leaves {
   if {[llength $sinks] < 8} {
     continue
   }
-  karoo_split_leaf $inst $sinks eco 0
+  set far_net [karoo_split_leaf $inst $sinks eco 0]
   lappend ::eco_nets $net
+  lappend split_nets $net $far_net
   incr $reason
+
+  # Both leaf nets lose their extracted parasitics. Timed without wire, their
+  # registers would look clocked early, and in full pass 4 one of them
+  # missed hold by 0.6 ps once routed. Each net gets the capacitance of a
+  # star from its pins' middle at the platform's clock wire estimate.
+  foreach leaf_net [list $net $far_net] {
+    set points [lmap iterm [$leaf_net getITerms] {lrange [$iterm getAvgXY] 1 2}]
+    set middle_x [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 0}]] / double([llength $points])}]
+    set middle_y [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 1}]] / double([llength $points])}]
+    set length 0.0
+    foreach point $points {
+      set length [expr {$length + (abs([lindex $point 0] - $middle_x) + abs([lindex $point 1] - $middle_y)) / [$block getDbUnitsPerMicron]}]
+    }
+    set_load [expr {$length * $clock_wire_capacitance}] [get_nets [$leaf_net getName]]
+    puts [format "Leaf net %s: %.1f um of wire, %.2f fF" [$leaf_net getName] $length [expr {$length * $clock_wire_capacitance}]]
+  }
 }
 set leaves [karoo_leaves]
 puts [format "Leaves split: %d for their edge, %d for their lateness; latest register %.1f ps before, %.1f ps after" \
@@ -191,9 +213,32 @@ puts [format "Leaves split: %d for their edge, %d for their lateness; latest reg
 source $::env(KAROO_SDC)
 set_propagated_clock [all_clocks]
 
+# The extracted parasitics cover only the first routing's nets, so the
+# repair sees its new and rerouted nets without wire, which is optimistic
+# for setup. Routed, full pass 4's ECO lost 8.5 ps of its 10 ps setup
+# margin, and 13.7 ps when only its changed nets were routed again, so we
+# repair setup to 20 ps. A hold margin of 15 ps took 2,854 endpoints
+# against 507 at 10 ps, and we keep 10.
+# Registers on split leaves
+# Their clock nets are new, and the star estimate above need not bound what
+# the router makes of them. Full pass 4's incremental routing left one of
+# them 0.6 ps short of hold, so they get 10 ps more hold uncertainty while
+# we repair.
+set split_clock_pins {}
+foreach leaf_net $split_nets {
+  lappend split_clock_pins {*}[get_pins -of_objects [get_nets [$leaf_net getName]] -filter "direction == input"]
+}
+puts "Clock pins on split leaves: [llength $split_clock_pins]"
+if {[llength $split_clock_pins]} {
+  set_clock_uncertainty -hold 18 $split_clock_pins
+}
+
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
+if {[llength $split_clock_pins]} {
+  unset_clock_uncertainty -hold $split_clock_pins
+}
 # Only new and resized cells move
 # Unchanged cells are locked while new ones are legalized, so that the
 # guides of the routed nets stay where the first routing put them.
@@ -234,32 +279,17 @@ foreach net $::eco_nets {
 puts "ECO: [dict size $touched] nets touched"
 global_route -end_incremental
 
-# Every signal wire goes and the guides stay. Routing only the touched
-# nets stopped twice in full pass 4 with DRT-1231 on a scan enable pin
-# whose register, net and neighbours within 3 um the ECO had left as they
-# were. We take it that the router tore up part of that kept net near a
-# new wire and had no access point to join it again. With no wire kept,
-# pin access and routing start as in the first routing.
 set destroyed 0
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    continue
-  }
+dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "ECO: $destroyed wires removed, all nets routed again from their guides"
+puts "ECO: $destroyed wires removed"
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_place.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_place.sdc
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt -droute_end_iter 64 -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# in the form of the flow's own logs, for make stage-times
+puts "Elapsed time: [string trim [clock format [expr {[clock seconds] - $start}] -format %k:%M:%S -gmt 1]]"

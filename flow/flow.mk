@@ -94,17 +94,39 @@ scan-shift: cells
 	BUILD=$(BUILD) bash tests/scan_shift/run.sh $(FLOW_RESULTS)/3_place.odb.v $(FLOW_REPORTS)/scan_chains.rpt
 
 # ECO on the routed database, as a variant of its own whose final report
-# and GDS the ORFS targets write
+# and GDS the ORFS targets write. The repair and its legalization leave
+# 5_4_eco_place.odb, and the routing takes the changed nets from there. A
+# routing attempt that stops on DRT-1231 removes that pin's net as well and
+# leaves a flag, and the next attempt starts from the database it wrote.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/karoo_fde/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/karoo_fde/eco
-.PHONY: eco
+ECO_ATTEMPTS = 3
+.PHONY: eco eco-route
 eco: cells
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/5_4_eco_place.odb $(ECO_RESULTS)/6_1_fill.odb
 	KAROO_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	test -f $(ECO_RESULTS)/5_4_eco_place.odb
+	$(MAKE) --no-print-directory eco-route
+
+eco-route: cells
+	rm -f $(ECO_RESULTS)/6_1_fill.odb
+	@for attempt in $$(seq $(ECO_ATTEMPTS)); do \
+	  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route_$$attempt; \
+	  if [ -f $(ECO_RESULTS)/6_1_fill.odb ]; then break; fi; \
+	  if [ ! -f $(ECO_RESULTS)/5_5_eco_retry ]; then echo "ECO routing failed, see $(ECO_LOGS)/5_5_eco_route_$$attempt.log"; exit 1; fi; \
+	done
 	test -f $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco do-6_final.sdc do-6_report do-gds
+
+# The flow's own static drop analysis of the final database, at its own
+# power, with the worst point of each rail (run record "Full pass 5")
+.PHONY: stock-ir
+stock-ir: cells
+	rm -f $(ECO_LOGS)/stock_ir.log
+	STOCK_IR_OUT=$(abspath $(BUILD))/stock_ir $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/scripts/stock_ir.tcl RUN_LOG_NAME_STEM=stock_ir > /dev/null
+	grep '^STOCK_IR' $(ECO_LOGS)/stock_ir.log
 
 # Checks on the final layout that sign-off does not make, on the ECO's result
 FINAL_RESULTS = $(ECO_RESULTS)
@@ -139,19 +161,37 @@ clock-tree: cells
 scan-shift-final: cells
 	BUILD=$(BUILD) SCAN_SHIFT_WORK=$(BUILD)/scan_shift_final bash tests/scan_shift/run.sh $(FINAL_RESULTS)/6_final.v $(FLOW_REPORTS)/scan_chains.rpt
 
-# The whole level from the sources: flow to GDS, the ECO, the sign-off
-# command on every check, then our own checks. Every step runs; the target
-# fails if any did.
+# The whole level from the sources: flow to GDS, the ECO, the views and
+# their checks, the sign-off command on every check, then our own checks.
+# Every step after the ECO runs; the target fails if any did. Each step's
+# time goes to signoff-times.txt, and stage-times lists the flow's stages.
+SIGNOFF_TIMES = $(abspath $(BUILD))/signoff-times.txt
 signoff: cells
-	$(MAKE) finish
-	$(MAKE) eco
-	@status=0; \
-	$(MAKE) --no-print-directory views-build || status=1; \
-	signoff run signoff/karoo_fde.toml -D results=$(FINAL_RESULTS) -D views=$(VIEWS_BUILD) -j 8 --record --out $(BUILD)/signoff/full || status=1; \
-	for check in cells-check-final check-floorplan-final clock-tree scan-shift-final reset-x; do \
-	  $(MAKE) --no-print-directory $$check || status=1; \
-	done; \
+	@: > $(SIGNOFF_TIMES); status=0; \
+	step() { local name=$$1 begin=$$SECONDS result=pass; shift; "$$@" || { result=FAIL; status=1; }; \
+	  echo "$$name $$((SECONDS - begin)) s $$result" | tee -a $(SIGNOFF_TIMES); }; \
+	step flow $(MAKE) --no-print-directory finish; \
+	[ $$status -ne 0 ] || step eco $(MAKE) --no-print-directory eco; \
+	if [ $$status -eq 0 ]; then \
+	  step views $(MAKE) --no-print-directory -j3 views-build; \
+	  step views-compare $(MAKE) --no-print-directory views-compare; \
+	  step views-sdc-check $(MAKE) --no-print-directory -j2 views-sdc-check; \
+	  step signoff signoff run signoff/karoo_fde.toml -D results=$(FINAL_RESULTS) -D views=$(VIEWS_BUILD) -j 8 --record --out $(BUILD)/signoff/full; \
+	  for check in cells-check-final check-floorplan-final clock-tree scan-shift-final reset-x; do \
+	    step $$check $(MAKE) --no-print-directory $$check; \
+	  done; \
+	fi; \
+	$(MAKE) --no-print-directory stage-times; \
+	cat $(SIGNOFF_TIMES); \
 	exit $$status
+
+# elapsed time of each flow and ECO stage, from the flow's logs
+.PHONY: stage-times
+stage-times:
+	@for log in $(FLOW_LOGS)/[1-6]_*.log $(ECO_LOGS)/[5-6]_*.log; do \
+	  elapsed=$$(sed -n 's/^Elapsed time: \([0-9:.]*\).*/\1/p' $$log | tail -1); \
+	  [ -z "$$elapsed" ] || echo "$$(basename $$(dirname $$log))/$$(basename $$log .log) $$elapsed"; \
+	done
 
 # The clock check must refuse a database without a tree
 .PHONY: clock-tree-negative
