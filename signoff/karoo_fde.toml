@@ -14,6 +14,11 @@ synth = "$results/1_2_yosys.v"
 odb = "$results/6_final.odb"
 gds = "$results/6_final.gds"
 
+# The specification sets its targets, the static drop among them, at the
+# slow corner
+[power]
+corner = "SS"
+
 [[mode]]
 name = "func"
 sdc = ["flow/constraints/func.sdc"]
