@@ -147,40 +147,83 @@ proc karoo_route {iterations} {
   exit 1
 }
 
-# nets named by the router's remaining markers
-proc karoo_marker_nets {} {
+# boxes of the router's remaining markers, in database units
+proc karoo_markers {} {
   global block drc_report
-  set nets [dict create]
   if {![file exists $drc_report]} {
     error "the router wrote no marker report, $drc_report"
   }
+  set dbu [$block getDbUnitsPerMicron]
+  set boxes {}
   set channel [open $drc_report r]
   while {[gets $channel line] >= 0} {
-    if {[regexp {^\s*srcs:} $line]} {
-      foreach {whole name} [regexp -all -inline {net:(\S+)} $line] {
-        dict set nets $name [$block findNet $name]
-      }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x1 y1 x2 y2]} {
+      lappend boxes [lmap value [list $x1 $y1 $x2 $y2] {expr {round($value * $dbu)}}]
     }
   }
   close $channel
-  return $nets
+  return $boxes
 }
 
 # A marker between a rerouted net and a kept one can outlast every
-# iteration. In full pass 4's ECO a spacing marker between two wide clock
-# nets on M5 stayed from the 4th to the 64th. After 20 iterations we route
-# the nets of any marker left again, both sides.
-karoo_route 20
-set stubborn [karoo_marker_nets]
-if {[dict size $stubborn]} {
-  dict for {name net} $stubborn {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+# iteration. On full pass 4's database two spacing markers between two
+# wide clock nets, one that the ECO changed and one that it kept, stayed
+# from the 4th iteration to the 64th, and again when both nets alone were
+# routed anew. After 10 iterations we remove every wire that comes within
+# 5 um of a marker left, as the full reroute that cleared them had, and
+# route again.
+karoo_route 10
+set markers [karoo_markers]
+if {[llength $markers]} {
+  set reach [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
+  set windows [lmap box $markers {
+    lassign $box x1 y1 x2 y2
+    list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]
+  }]
+  set cleared {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    $decoder begin $wire
+    set previous {}
+    set near 0
+    while {!$near && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
+        set previous {}
+        continue
+      }
+      if {$opcode == $odb::dbWireDecoder_POINT} {
+        set point [$decoder getPoint]
+      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
+        set point [lrange [$decoder getPoint_ext] 0 1]
+      } else {
+        continue
+      }
+      if {![llength $previous]} {
+        set previous $point
+      }
+      lassign $previous x1 y1
+      lassign $point x2 y2
+      foreach window $windows {
+        lassign $window left bottom right top
+        if {min($x1, $x2) <= $right && max($x1, $x2) >= $left && min($y1, $y2) <= $top && max($y1, $y2) >= $bottom} {
+          set near 1
+        }
+      }
+      set previous $point
+    }
+    if {$near} {
+      lappend cleared $net
     }
   }
-  puts "ECO routing: nets of the remaining markers routed again: [dict keys $stubborn]"
+  foreach net $cleared {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "ECO routing: [llength $markers] markers left, [llength $cleared] nets within 5 um of them routed again"
   karoo_route 64
-  if {[dict size [karoo_marker_nets]]} {
+  if {[llength [karoo_markers]]} {
     error "ECO routing left markers in $drc_report"
   }
 }
