@@ -81,11 +81,15 @@ joins them on M9. Below M9 the block has its own grid, with M1 and M2 rails,
 straps on M5 to M7 and a mesh on M8. The abstract obstructs M8 over the whole
 die, so the top makes no supply connection there.
 
-The specification allows a static IR drop of 3% a rail, 21 mV at 0.7 V (the
-block plan, Power grid). The drops at the two levels add, so the limit is
-shared between the top and the block. The block's own drop, measured from its
-M9 pins, is its share. Sign-off measured 0.98% (6.9 mV) on the release's
-routed database, so the top has about 2% left. The top must keep
+The specification allows a static IR drop of 3% a rail at the slow corner,
+18.9 mV at 0.63 V (the block plan, Power grid). The drops at the two levels
+add, so the limit is shared between the top and the block. The block's own
+drop, measured from its M9 pins, is its share. On release 1.0's routed
+database sign-off measured 1.07% (6.75 mV) at the slow corner on the
+workload, and 0.98% (6.9 mV of 0.7 V) at the typical corner, where the
+release run took it, so the top has about 1.9% left. The flow's own final
+report prints over 5% for the same database, at an activity that is not
+the workload's (run record "Full pass 5"). The top must keep
 its drop from its supply to the block's M9 straps within 3% less that share.
 The block's analysis adds 2 mW of static power for each ``fakeram_256x64``
 and 1.2 mW for each register file to the macros' own power, as the
@@ -534,8 +538,9 @@ Configuration transfer.
 Power
 =====
 
-On the bench's sustained workload at the typical corner, sign-off's power
-check gave 58.0 mW for the release, of which 37.4 mW are the ten macros. The
+On the bench's sustained workload, sign-off's power check gave 58.0 mW for
+release 1.0 at the typical corner and 55.7 mW at the slow corner, of which
+37.4 mW are the ten macros. The
 kit has only typical views of the ``fakeram`` and ``fakeregfile`` macros, so
 the macro share and every total that includes it are estimates. The top
 carries two instances and budgets for both.

@@ -463,10 +463,13 @@ about x 65.
 Power grid
 ----------
 
-The IR-drop limit is 3% a rail, 21 mV at 0.7 V, and we design for 2.6%
-(18 mV). The currents that the grid carries are those of full pass 1 at the
-typical corner on the workload, with the specification's static macro
-figures added to each macro's own power.
+The IR-drop limit is 3% a rail, and we design for 2.6% (18 mV at the typical
+corner's 0.7 V). The currents that the grid carries are those of full pass 1
+at the typical corner on the workload, with the specification's static macro
+figures added to each macro's own power. The specification sets its targets
+at the slow corner, where 3% is 18.9 mV of 0.63 V, and sign-off takes the
+drop there. On release 1.0's database it is 1.07% at the slow corner and
+0.98% at the typical one.
 
 ============================ ========== ==========================================
 load                         power      current
