@@ -166,62 +166,23 @@ proc karoo_markers {} {
 }
 
 # A marker between a rerouted net and a kept one can outlast every
-# iteration. On full pass 4's database two spacing markers between two
-# wide clock nets, one that the ECO changed and one that it kept, stayed
-# from the 4th iteration to the 64th, and again when both nets alone were
-# routed anew. After 10 iterations we remove every wire that comes within
-# 5 um of a marker left, as the full reroute that cleared them had, and
-# route again.
+# iteration. On full pass 4's and full pass 5's databases two spacing
+# markers between two wide clock nets, one that the ECO changed and one
+# that it kept, stayed from the 4th iteration to the 64th, and again when
+# both nets were routed anew, and when every wire within 5 um of them was.
+# The full reroute of the fourth ECO cleared them. After 10 iterations with
+# markers left we remove every signal wire and route the block again from
+# its guides.
 karoo_route 10
-set markers [karoo_markers]
-if {[llength $markers]} {
-  set reach [expr {round(5.0 * [$block getDbUnitsPerMicron])}]
-  set windows [lmap box $markers {
-    lassign $box x1 y1 x2 y2
-    list [expr {$x1 - $reach}] [expr {$y1 - $reach}] [expr {$x2 + $reach}] [expr {$y2 + $reach}]
-  }]
-  set cleared {}
+if {[llength [karoo_markers]]} {
+  set destroyed 0
   foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    $decoder begin $wire
-    set previous {}
-    set near 0
-    while {!$near && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
-      if {$opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_VWIRE]} {
-        set previous {}
-        continue
-      }
-      if {$opcode == $odb::dbWireDecoder_POINT} {
-        set point [$decoder getPoint]
-      } elseif {$opcode == $odb::dbWireDecoder_POINT_EXT} {
-        set point [lrange [$decoder getPoint_ext] 0 1]
-      } else {
-        continue
-      }
-      if {![llength $previous]} {
-        set previous $point
-      }
-      lassign $previous x1 y1
-      lassign $point x2 y2
-      foreach window $windows {
-        lassign $window left bottom right top
-        if {min($x1, $x2) <= $right && max($x1, $x2) >= $left && min($y1, $y2) <= $top && max($y1, $y2) >= $bottom} {
-          set near 1
-        }
-      }
-      set previous $point
-    }
-    if {$near} {
-      lappend cleared $net
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
     }
   }
-  foreach net $cleared {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "ECO routing: [llength $markers] markers left, [llength $cleared] nets within 5 um of them routed again"
+  puts "ECO routing: [llength [karoo_markers]] markers left after 10 iterations, all $destroyed wires removed and the block routed again"
   karoo_route 64
   if {[llength [karoo_markers]]} {
     error "ECO routing left markers in $drc_report"
