@@ -23,6 +23,9 @@ full-2     16c4c73   grt    +10.0    0.00      +10.0     none       n/a    n/r  
 full-3     3a6813c   grt    +10.1    0.00      +10.0     none       n/a    n/r      full-2.rst
 full-4     e8f77b5   route  -6.7     -0.019    -18.5     none       0      15,297   full-4.rst
 full-4-eco 061c813   eco    +1.5     0.00      +3.8      none       0      15,351   full-4.rst
+full-5     23da705   route  -6.7     -0.019    -18.5     none       0      15,297   full-5.rst
+eco1       23da705   eco    -3.7     n/r       -0.6      none       1 m    n/r      full-5.rst
+full-5-eco f61dc9c   eco    n/a      n/a       n/a       none       2 m    n/a      full-5.rst
 ========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
 
 Up to trial 5, hold is the fast corner's total (TNS) before the tree, in ps,
@@ -33,3 +36,10 @@ corner, hold as the worst slack at the fast corner, overflow the global
 router's, DRC the deck's markers, and area sign-off's cell area. The cts,
 full-2 and full-3 rows give the flow's own slack after its repair at that stage,
 with placement or global-route estimates.
+
+The full-5 row repeats full-4's figures, since its routed DEF is line for
+line full pass 4's; sign-off did not run on it. The eco1 row is the ECO's
+incremental routing tried on full pass 4's database, timed with the flow's
+extraction in OpenSTA (the same script matches sign-off on release 1.0),
+and the full-5-eco row is full pass 5's ECO, whose routing did not finish
+clean. An "m" under DRC counts the router's own markers, since no deck ran.

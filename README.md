@@ -18,31 +18,46 @@ database, reduced to 640 pixels across.
 
 ## Status
 
-The block is **signed off**, and release 1.0 is made. Full pass 4 with its
-fourth ECO ended SIGNOFF PASS in `signoff run signoff/karoo_fde.toml -j 8
---record` at commit 1adf2f0 and again in the release run at commit
-3ca2f6c, and every one of our own checks of the final layout passes (run
-records "Full pass 4" and "Release 1.0"). `signoff/pending` holds no row.
-The figures below are the release run's and our own checks' on the same
-database. It was built by the steps of `make signoff` in a clean checkout
-that started from an empty `build/`: placement at commit 07ed3bb, the tree,
-routing and finish with the flow of commit e8f77b5, and the ECO at commit
-061c813 (the RTL frozen at commit ce5cf29). Each later step ran again only
-where its inputs changed. No single uninterrupted run of `make signoff`
-from an empty `build/` has been made at the final commit.
+Release 1.0 (commit 3ca2f6c) is **signed off** and stays the block's
+release. Full pass 4 with its fourth ECO ended SIGNOFF PASS in
+`signoff run signoff/karoo_fde.toml -j 8 --record` at commit 1adf2f0 and
+again in the release run at commit 3ca2f6c, and every one of our own checks
+of its final layout passes (run records "Full pass 4" and "Release 1.0").
+The table below gives that run's figures. Its database was built by the
+steps of `make signoff` in a clean checkout, each step rerun where its
+inputs changed, and its setup at the slow corner is met by 1.5 ps.
 
-The ECO closed the last setup, hold and slew misses of the routed database.
-Its detailed routing now routes the whole block again from the guides,
-because routing only the touched nets stopped twice on DRT-1231 at a pin
-that the ECO had not touched.
+Release 1.1, of the same RTL (frozen at commit ce5cf29), is under way. Its
+flow is in place (run record "Full pass 5"):
 
-What is closed: function, bench, coverage and mutants, equivalence,
-gate-level simulation, LVS, routing, setup and hold at every corner in both
-modes, data and clock-pin slew, power, static IR drop, DRC, the constraint
-checks in both modes, the approved cells and SLVT share, the floorplan
-targets, insertion delay and skew at every corner and mode, scan shift
-through all nine chains, the four-state reset, and review finding D-1.
-Nothing is open in sign-off. The weaknesses below stay.
+- timing models, late and early for each corner, that bound the block at
+  every port against flat timing with the SDC's derates, and a comparison
+  that fails on any figure more than 1 ps optimistic (release 1.0's models
+  fail it with 3,155 figures at the slow corner);
+- plain SDCs for the top, checked in OpenSTA against the block's own
+  constraints within 1 ps at every corner;
+- an ECO whose routing keeps the first routing's wires and routes the nets
+  that it changed, with the cause of its earlier DRT-1231 stop found and
+  searched for before routing (on this design it still ends in the full
+  reroute, below);
+- fifteen threads in the stages that scale (detailed routing 55 minutes,
+  against 101 on eight), and CI that takes its cores from the machine;
+- power and static drop taken at the slow corner, where the specification
+  sets its targets (1.07% on release 1.0's database).
+
+Full pass 5, built by the steps of `make signoff` from an empty `build/`
+at commit 23da705 on fifteen threads, routed to a DEF that is line for line
+full pass 4's. Its ECO did not finish: routing only the changed nets left
+two spacing markers between two wide clock nets of engine 0, which three
+attempts could not clear, so the ECO now falls back to the full reroute
+that cleared them in release 1.0. That fallback has not finished a run
+yet, so full pass 5 has no sign-off run, and the new views and SDC checks
+have run on release 1.0's database only.
+
+What is open for release 1.1: an ECO routing that stays clean without the
+full reroute, one uninterrupted `make signoff` from an empty `build/` at
+the release commit within five hours, and the release run after it. None
+has been made. The weaknesses below stay.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -76,17 +91,18 @@ freeze).
 
 ## Release
 
-Release 1.0 is commit 3ca2f6c; the commits after it change only the
-records and documents. Its release run,
-`signoff run signoff/karoo_fde.toml -j 8 --release`, ended SIGNOFF PASS
-with nothing open (run record "Release 1.0"), and the table above gives
-its figures, which equal those of the recorded run before it. Its views
-are the LEF abstract and the timing models at the slow, typical and fast
-corners in `views/`, written by `make views-build` from the final
-database. The GDS, the final netlist, the SPEF, the SDC of each mode and
-the approved-list report are rebuilt by `make views`. The integration
-notes give the outline, pins, supply, clocks, port budgets, modes, resets,
-power and the models against flat timing of this release.
+Release 1.0 is commit 3ca2f6c, and a checkout of that commit rebuilds it.
+Its release run, `signoff run signoff/karoo_fde.toml -j 8 --release`,
+ended SIGNOFF PASS with nothing open (run record "Release 1.0"), and the
+table above gives its figures, which equal those of the recorded run
+before it. Its views, in `views/` until release 1.1 replaces them, are the
+LEF abstract and one timing model a corner, written by that commit's
+`make views-build` from the final database; the integration notes give
+their error against flat timing, which the models of release 1.1 remove.
+The commits after 3ca2f6c change the flow, the views and the sign-off
+configuration for release 1.1 (Status). Sign-off of a later commit
+compares `views/` with six models a database and fails `rebuilt` until
+`make views` writes them from release 1.1's database.
 
 The release run's notes say what sign-off left out. Its DRC deck ran on 80
 of the die's 400 windows, its LVS traces metal and vias to the cells' pins
@@ -103,7 +119,7 @@ typical-only views.
 | `model/` | the bit-exact reference model and the generator of the bench cases |
 | `tb/`, `tests/` | the self-checking top-level bench, the ring bench, the bench cases, the four-state reset test, the scan shift test |
 | `flow/` | OpenROAD-flow-scripts settings, Tcl hooks and the constraints by mode |
-| `scripts/` | the approved cell list, its netlist check, the floorplan check, the layout picture |
+| `scripts/` | the approved cell list, its netlist check, the floorplan and clock checks, the timing models and top SDC with their checks, the layout picture |
 | `signoff/` | the sign-off configuration, the specification's locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `views/` | the hand-off abstract and timing models, written by `make views` |
@@ -111,31 +127,36 @@ typical-only views.
 ## Tools
 
 The build needs OpenROAD-flow-scripts with its ASAP7 platform (`$FLOW_HOME`),
-Yosys with `read_slang`, OpenROAD and OpenSTA, Verilator, Icarus Verilog,
-KLayout, Python 3 with numpy, and the `signoff` command, which is the
-project's sign-off.
+Yosys with `read_slang`, OpenROAD and OpenSTA, KLayout and the `signoff`
+command, which is the project's sign-off; no package provides them. It also
+needs Verilator, Icarus Verilog 13, Tcl, make, g++ and Python 3 with numpy,
+which `.ci/run` installs from Debian's packages (numpy with pip for a Python
+outside the system's) where they are missing. The four-state reset test
+needs Icarus Verilog 13, since Debian's 12.0 leaves the cell models' delayed
+clock and data undriven.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: model, cases, sign-off's lock, design, bench, coverage and mutants checks (beside the flow), four-state reset, ring bench, cell list, flow through placement, early sign-off, floorplan check, the clock check's refusal of an untreed database |
+| `bash .ci/run` | the test command: missing packages, model, cases, sign-off's lock, design, bench, coverage and mutants checks (in the background on half the cores that the script may use), four-state reset, ring bench, cell list, flow through placement (on the other half), early sign-off, floorplan check, the clock check's refusal of an untreed database |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make ring-bench` | the ring alone, with the shadow changed between the core's two samples |
 | `make cases` | rebuilds `tests/cases` from the model |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow up to each stage, in `build/flow`; `finish` writes the GDS |
+| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow up to each stage, in `build/flow`, fifteen threads on the cores that make may use; `finish` writes the GDS |
 | `make ir-place` | the flow's static IR-drop analysis on the placed database, with the macros' design currents |
 | `make check-floorplan`, `cells-check-place`, `scan-shift` | the project's own checks of the placed design |
-| `make eco` | the scripted ECO on the routed database, as the flow variant `eco` |
-| `make views` | the LEF abstract, the timing models a corner a session, the approved-list report and the hand-off copies, from the final database; the abstract and models go to `views/` |
-| `make signoff` | the whole level from the sources to GDS with the ECO, the views, `signoff run` on every check (recorded in `runs/signoff.csv`), and the own checks of the final layout (`cells-check-final`, `check-floorplan-final`, `clock-tree`, `scan-shift-final`, `reset-x`); not part of CI, about five and a half hours on 8 cores |
+| `make eco` | the scripted ECO on the routed database, as the flow variant `eco`: repair and legalization, then `make eco-route`, which routes the changed nets and keeps every other wire |
+| `make views` | the LEF abstract, the late and early timing models a corner a session, the plain SDC of each mode, the approved-list report and the hand-off copies, from the final database; the abstract and models go to `views/` |
+| `make views-compare`, `views-sdc-check` | the models against flat timing and the plain SDCs against the block's own, each failing on a figure off by more than 1 ps; the `-negative` targets show each failing on a bad input |
+| `make stock-ir` | the flow's own static drop analysis of the final database and its worst point, at the flow's default activity |
+| `make signoff` | the whole level from the sources to GDS with the ECO, the views and their checks, `signoff run` on every check (recorded in `runs/signoff.csv`), and the own checks of the final layout (`cells-check-final`, `check-floorplan-final`, `clock-tree`, `scan-shift-final`, `reset-x`); each step's time goes to `build/signoff-times.txt` and `make stage-times` lists the flow's; not part of CI |
 
 CI places without the timing- and routability-driven passes of global
 placement, which take 24 of its 25 minutes at this size; nothing that CI
-checks depends on them. CI's own run of commit 07ed3bb passed in 1,242 s
-(20.7 minutes), against an aim of 20. A run of `.ci/run` on this machine at
-commit 16c4c73, with the flow on seven cores that the function checks
-shared, took 28 minutes.
+checks depends on them. `.ci/run` at commit 23da705 with the present script
+passed on fresh clones in 1,209 s on all 15 cores and in 1,355 s under
+`taskset -c 0-7` with an empty `HOME`, against an aim of 20 minutes.
 
 ## Known weaknesses
 
@@ -153,24 +174,31 @@ shared, took 28 minutes.
 - OpenSTA drops the kit ICG's only rising arc when `SE` is held at 1, so in
   the shift mode our clock check leaves the gates' test pins unknown to
   measure the arrivals. The flow leaves `scan_en` free for the same reason.
-- Routing only the ECO's touched nets stopped with DRT-1231 (no access
-  point) on a register's scan enable pin that the ECO had not touched, and
-  the router's reason is not found (run record "Full pass 4"). The ECO
-  therefore routes the whole block again, about 95 minutes at this size, and its
-  routing is a new one rather than a patch of the first.
-- Setup at the slow corner is met by 1.5 ps on the engine's decision loop.
-  The ECO repaired to 10 ps on the first routing's parasitics, and 1.5 ps
-  are left after the new routing.
-- The ECO times a split leaf's nets without wire until the final
-  extraction, a few picoseconds optimistic for their registers.
-- The leaf split is written twice, in the tree hook and in the ECO; it
-  becomes one shared procedure with the next run of the tree stage.
-- The timing models carry no OCV derate (`write_timing_model` drops it),
-  and their output hold uses the late clock-to-output, 35 ps optimistic on
-  the symbol lanes and 124 ps on `coef_ready` at the slow corner
-  (integration notes, Models against flat timing).
+- The ECO's routing keeps the first routing's wires, but on full passes 4
+  and 5 it left two spacing markers between two wide clock nets that it
+  could not clear, and it then falls back to routing the whole block again
+  (about 55 minutes on fifteen threads, after about 25 for the first try).
+  The cause is not found (run record "Full pass 5"). Its check for cut
+  wire ends that would stop the router with DRT-1231 knows only each pin's
+  preferred access point, since the database does not give the router's
+  others, and looks only at the 0th iteration's worker edges. A stop that
+  it did not foresee costs one more attempt (`make eco` allows three).
+- The ECO repairs on the first routing's parasitics, and its new and changed
+  nets are timed without wire, which is optimistic for setup, so it repairs
+  setup to 20 ps. A split leaf's two nets get a star estimate of their wire
+  and their registers 10 ps more hold uncertainty while hold is repaired;
+  both are estimates, not extractions.
+- The timing models' checks are single values measured with ideal edges at
+  the pins. With the SDC's `BUFx4` driving them, input setup grew by up to
+  31.7 ps and `clk`'s latency by 10.9 ps at the slow corner (integration
+  notes, Timing models). The models and the flat figures that they are
+  compared with come from one measuring script, `scripts/port_arcs.tcl`.
+- The plain SDC for the top names one reference register a clock, which is
+  within 0.83 ps of each corner's mean arrival, so its port slacks may
+  differ from the block's SDC by that much.
 - The ECO's skew step only slows early leaves. A smaller leaf unloads its
   parent and brings its neighbours earlier, so on full pass 4 its first
   round raised the skew and was undone; shifting whole gate domains at
   their root buffers is the better handle, and is not written yet.
-- Gate cloning was tried and left off (run record "Clock tree trials on full pass 1's placement").
+- Clock gate cloning was tried and left out of the flow (run record "Clock
+  tree trials on full pass 1's placement").
