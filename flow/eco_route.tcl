@@ -36,8 +36,6 @@ proc karoo_workers {coordinate origin size} {
 proc karoo_access_points {iterm} {
   set inst [$iterm getInst]
   set box [$inst getBBox]
-  set width [expr {[$box xMax] - [$box xMin]}]
-  set height [expr {[$box yMax] - [$box yMin]}]
   set points {}
   foreach point [$iterm getPrefAccessPoints] {
     lassign [$point getPoint] x y
