@@ -77,9 +77,11 @@ incremental routing the router takes a pin into a worker when a kept wire
 of its net ends on the pin inside the worker, and then wants one of the
 pin's access points inside the same worker. The worker west of the edge
 holds the cut end, which lies on the bar, but not the access point, 0.975
-um east, so it stops. The first routing never sees this, since its 0th
-iteration routes from the access points, and its later iterations shift
-the workers. Nothing of it depends on what the ECO changed, which is why
+um east, so it stops. The first routing never meets this, since its 0th
+iteration routes from the access points and its later iterations shift the
+workers. That is our reading of the router's worker set-up in its source,
+not traced in a run; the wire end on the edge and the access point beyond
+it are read from the database. Nothing of it depends on what the ECO changed, which is why
 the second and third ECOs stopped at the same pin.
 
 ``flow/eco_route.tcl`` now reads every kept wire with the wire decoder,
@@ -92,8 +94,7 @@ A search for every cut end on a pin, not only those on a worker edge, flags
 1,836 nets. The router's access stubs also end without extension, and we
 take their ends to be access points of the pins, which the database does
 not let us read (only the preferred point of each pin is stored), so we
-keep to the edges.
-Were a pin missed, the script removes the named net's wire, keeps the
+keep to the edges. Were a pin missed, the script removes the named net's wire, keeps the
 database and leaves a flag, and ``make eco`` starts another attempt from
 there (three at most).
 
@@ -177,8 +178,9 @@ both markers again (bfaccde)    then 126
 changed nets, then every wire   4,176        2            2 markers
 within 5 um of a marker         then 3,120
 (f61dc9c), 1,263 nets
-changed nets, then every wire   running at
-from the guides (7482e16)       landing
+changed nets, then every wire   4,176        stopped      not run
+from the guides (7482e16)                    after the
+                                             0th
 =============================== ============ ============ ==================
 
 ::
@@ -194,15 +196,17 @@ Each of the first two attempts took about 50 minutes on fifteen threads,
 two detailed routings of about 25 minutes, most of it the router's pin
 access (5 minutes) and 0th iteration (9 minutes) over the whole die. The
 markers stayed at the same places to the nanometre, whatever we freed
-around them. Around both markers (1.5 um either side and 0.6 um above and below) the
-legalized cells are those of the fourth ECO's final database, cell for cell, and that ECO's full
-reroute from the same guides ended clean. So the cause lies in what the
+around them. Around both markers (1.5 um either side and 0.6 um above and
+below) the legalized cells are those of the fourth ECO's final database,
+cell for cell, and that ECO's full reroute from its guides ended clean. So the cause lies in what the
 two wide nets meet farther out, or in how the router treats two wide nets
 of which the rest of the block is kept, and it is not found. The ECO now
 falls back to the full reroute when markers outlast 10 iterations. That
 fallback was started on full pass 5's legalized database at commit 7482e16
-and had not finished when this record was written, so no ECO of this pass
-has finished and nothing of it went to sign-off.
+and stopped by hand after the 0th iteration of its first routing (4,176
+markers, as before), since its full reroute could not finish in the time
+left. The fallback itself has not run, no ECO of this pass has finished,
+and nothing of it went to sign-off.
 
 Timing models that bound the block
 ==================================
@@ -336,8 +340,8 @@ What was not run or stays open
   and SDC checks ran on release 1.0's database only.
 - The ECO's incremental routing of full pass 4's and full pass 5's
   databases left two spacing markers between two wide clock nets that
-  three attempts could not clear; the full reroute fallback is written and
-  was running at the end of the pass.
+  three attempts could not clear; the full reroute fallback is written but
+  has not run.
 - The ECO's margins (20 ps of setup, the split leaf's load and hold
   uncertainty) were read on the legalized database only; no routed
   database with them has been timed.

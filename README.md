@@ -50,8 +50,8 @@ at commit 23da705 on fifteen threads, routed to a DEF that is line for line
 full pass 4's. Its ECO did not finish: routing only the changed nets left
 two spacing markers between two wide clock nets of engine 0, which three
 attempts could not clear, so the ECO now falls back to the full reroute
-that cleared them in release 1.0. That fallback has not finished a run
-yet, so full pass 5 has no sign-off run, and the new views and SDC checks
+that cleared them in release 1.0. That fallback has not run yet, so
+full pass 5 has no sign-off run, and the new views and SDC checks
 have run on release 1.0's database only.
 
 What is open for release 1.1: an ECO routing that stays clean without the
