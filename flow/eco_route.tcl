@@ -169,21 +169,33 @@ proc karoo_markers {} {
 # that it kept, stayed from the 4th iteration to the 64th, and again when
 # both nets were routed anew, and when every wire within 5 um of them was.
 # The full reroute of the fourth ECO cleared them. After 10 iterations with
-# markers left we remove every signal wire and route the block again from
-# its guides.
-karoo_route 10
-if {[llength [karoo_markers]]} {
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  puts "ECO routing: [llength [karoo_markers]] markers left after 10 iterations, all $destroyed wires removed and the block routed again"
+# markers left we remove every signal wire, keep that database and leave
+# the full reroute from the guides to the next attempt. It must be a new
+# session: a second detailed_route in the same one keeps the first one's
+# state, and on a small test block it stalled at 9 markers where a new
+# session routed the same database clean.
+set full $::env(RESULTS_DIR)/5_5_eco_full
+if {[file exists $full]} {
   karoo_route 64
   if {[llength [karoo_markers]]} {
     error "ECO routing left markers in $drc_report"
+  }
+} else {
+  karoo_route 10
+  if {[llength [karoo_markers]]} {
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "ECO routing: [llength [karoo_markers]] markers left after 10 iterations, all $destroyed wires removed for a full reroute in the next attempt"
+    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_place.odb
+    close [open $full w]
+    close [open $retry w]
+    puts "Elapsed time: [string trim [clock format [expr {[clock seconds] - $start}] -format %k:%M:%S -gmt 1]]"
+    exit 1
   }
 }
 

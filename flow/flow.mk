@@ -97,7 +97,9 @@ scan-shift: cells
 # and GDS the ORFS targets write. The repair and its legalization leave
 # 5_4_eco_place.odb, and the routing takes the changed nets from there. A
 # routing attempt that stops on DRT-1231 removes that pin's net as well and
-# leaves a flag, and the next attempt starts from the database it wrote.
+# leaves a flag, and the next attempt starts from the database it wrote. So
+# does one whose markers outlast 10 iterations, after it removed every
+# signal wire, and the next attempt then routes the whole block.
 ECO_RESULTS = $(FLOW_WORK)/results/asap7/karoo_fde/eco
 ECO_LOGS = $(FLOW_WORK)/logs/asap7/karoo_fde/eco
 ECO_ATTEMPTS = 3
@@ -105,7 +107,7 @@ ECO_ATTEMPTS = 3
 eco: cells
 	mkdir -p $(ECO_RESULTS)
 	cp $(FLOW_RESULTS)/5_route.odb $(FLOW_RESULTS)/5_route.sdc $(FLOW_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
-	rm -f $(ECO_RESULTS)/5_4_eco_place.odb $(ECO_RESULTS)/6_1_fill.odb
+	rm -f $(ECO_RESULTS)/5_4_eco_place.odb $(ECO_RESULTS)/5_5_eco_full $(ECO_RESULTS)/6_1_fill.odb
 	KAROO_ECO_SPEF=$(FLOW_RESULTS)/6_final.spef $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	test -f $(ECO_RESULTS)/5_4_eco_place.odb
 	$(MAKE) --no-print-directory eco-route
