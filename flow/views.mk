@@ -4,7 +4,9 @@ VIEWS_BUILD ?= $(abspath $(BUILD))/views
 VIEWS_CORNERS = slow typical fast
 VIEWS_LIBERTY = $(foreach corner,$(VIEWS_CORNERS),karoo_fde_$(corner).lib karoo_fde_$(corner)_early.lib)
 VIEWS_COMMITTED = karoo_fde.lef $(VIEWS_LIBERTY)
-VIEWS_COPIES = karoo_fde.gds karoo_fde.v karoo_fde.spef karoo_fde_func.sdc karoo_fde_shift.sdc
+VIEWS_SDC_MODES = func shift
+VIEWS_SDC_RUNS = $(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+VIEWS_COPIES = karoo_fde.gds karoo_fde.v karoo_fde.spef $(foreach run,$(VIEWS_SDC_RUNS),karoo_fde_$(run).sdc)
 
 # The timing sessions are single-threaded, so four threads serve every view
 VIEWS_ORFS = $(ORFS) NUM_CORES=4
@@ -34,12 +36,12 @@ $(VIEWS_BUILD)/karoo_fde.spef: $(FINAL_RESULTS)/6_final.spef
 	mkdir -p $(VIEWS_BUILD)
 	cp $< $@
 
-# constraints by mode for the top
+# constraints by mode and corner for the top
 # One sta session a mode and corner reads the flow's SDC as sign-off does,
-# and keeps the block's figures for views-sdc-check. The last step picks one
-# reference register that serves every corner and writes the file.
+# and keeps the block's figures for views-sdc-check. The port budgets count
+# from the register nearest the mean clock arrival, which is a different
+# register at each corner, so each corner gets a file of its own.
 VIEWS_TOP_SDC = $(VIEWS_BUILD)/top_sdc
-VIEWS_SDC_MODES = func shift
 views_sdc_mode = $(firstword $(subst _, ,$(1)))
 views_sdc_corner = $(lastword $(subst _, ,$(1)))
 views_sdc_liberty = $$($(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
@@ -53,10 +55,12 @@ $(VIEWS_TOP_SDC)/resolve_%.tsv $(VIEWS_TOP_SDC)/block_%.tsv: $(FINAL_RESULTS)/6_
 	  TOP_SDC_FOLDER=$(VIEWS_TOP_SDC) TOP_SDC_LIBERTY="$(call views_sdc_liberty,$(call views_sdc_corner,$*))" \
 	  sta -no_init -no_splash -exit scripts/write_top_sdc.tcl > $(VIEWS_TOP_SDC)/resolve_$*.log
 
-$(VIEWS_BUILD)/karoo_fde_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP_SDC)/resolve_%_$(corner).tsv)
-	tclsh scripts/write_top_sdc.tcl $* $(VIEWS_TOP_SDC) flow/constraints/$*.sdc $(FINAL_RESULTS) $@
+$(VIEWS_BUILD)/karoo_fde_func_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP_SDC)/resolve_func_$(corner).tsv)
+	tclsh scripts/write_top_sdc.tcl func $(VIEWS_TOP_SDC) flow/constraints/func.sdc $(FINAL_RESULTS) $@ $*
 
-VIEWS_SDC_RUNS = $(foreach mode,$(VIEWS_SDC_MODES),$(foreach corner,$(VIEWS_CORNERS),$(mode)_$(corner)))
+$(VIEWS_BUILD)/karoo_fde_shift_%.sdc: $(foreach corner,$(VIEWS_CORNERS),$(VIEWS_TOP_SDC)/resolve_shift_$(corner).tsv)
+	tclsh scripts/write_top_sdc.tcl shift $(VIEWS_TOP_SDC) flow/constraints/shift.sdc $(FINAL_RESULTS) $@ $*
+
 .SECONDARY: $(foreach run,$(VIEWS_SDC_RUNS),$(VIEWS_TOP_SDC)/resolve_$(run).tsv $(VIEWS_TOP_SDC)/block_$(run).tsv)
 
 # the top's SDC against the block's own, a mode and corner a session; run
@@ -72,9 +76,9 @@ TOP_SDC_MODE=$(call views_sdc_mode,$(3)) TOP_SDC_CORNER=$(call views_sdc_corner,
   sta -no_init -no_splash -exit scripts/check_top_sdc.tcl > $(2)/top_$(3).log
 endef
 
-$(VIEWS_SDC_CHECK)/top_%.tsv: $(foreach mode,$(VIEWS_SDC_MODES),$(VIEWS_SDCS)/karoo_fde_$(mode).sdc) \
+$(VIEWS_SDC_CHECK)/top_%.tsv: $(VIEWS_SDCS)/karoo_fde_%.sdc \
     $(FINAL_RESULTS)/6_final.v $(FINAL_RESULTS)/6_final.spef scripts/check_top_sdc.tcl
-	$(call views_sdc_session,$(VIEWS_SDCS)/karoo_fde_$(call views_sdc_mode,$*).sdc,$(VIEWS_SDC_CHECK),$*)
+	$(call views_sdc_session,$(VIEWS_SDCS)/karoo_fde_$*.sdc,$(VIEWS_SDC_CHECK),$*)
 
 .PHONY: views-sdc-check views-sdc-check-negative
 views-sdc-check: $(foreach run,$(VIEWS_SDC_RUNS),$(VIEWS_TOP_SDC)/block_$(run).tsv $(VIEWS_SDC_CHECK)/top_$(run).tsv)
@@ -84,12 +88,12 @@ views-sdc-check: $(foreach run,$(VIEWS_SDC_RUNS),$(VIEWS_TOP_SDC)/block_$(run).t
 # The check must refuse a file with one port delay moved by 5 ps
 VIEWS_SDC_NEGATIVE = $(VIEWS_TOP_SDC)/negative
 
-$(VIEWS_SDC_NEGATIVE)/karoo_fde_func.sdc: $(VIEWS_BUILD)/karoo_fde_func.sdc
+$(VIEWS_SDC_NEGATIVE)/karoo_fde_func_slow.sdc: $(VIEWS_BUILD)/karoo_fde_func_slow.sdc
 	mkdir -p $(VIEWS_SDC_NEGATIVE)
 	sed '0,/-max 450 \[get_ports smp_\*\]/s//-max 455 [get_ports smp_*]/' $< > $@
 	! cmp -s $< $@
 
-$(VIEWS_SDC_NEGATIVE)/top_func_slow.tsv: $(VIEWS_SDC_NEGATIVE)/karoo_fde_func.sdc scripts/check_top_sdc.tcl
+$(VIEWS_SDC_NEGATIVE)/top_func_slow.tsv: $(VIEWS_SDC_NEGATIVE)/karoo_fde_func_slow.sdc scripts/check_top_sdc.tcl
 	$(call views_sdc_session,$<,$(VIEWS_SDC_NEGATIVE),func_slow)
 
 views-sdc-check-negative: $(VIEWS_TOP_SDC)/block_func_slow.tsv $(VIEWS_SDC_NEGATIVE)/top_func_slow.tsv
