@@ -32,8 +32,9 @@ timed the block in R0, and the edges named in these notes are those of R0. An
 instance that the top mirrors or rotates carries its pins and supply straps
 to the matching edges.
 
-The abstract in ``views/`` is release 1.0's, from the signed-off database
-of full pass 4 after its ECO, in the outline above.
+The abstract in ``views/`` is release 1.1's, from the signed-off database
+of full pass 6 after its ECO, in the outline above. It equals release
+1.0's.
 
 Pins
 ====
@@ -84,11 +85,10 @@ die, so the top makes no supply connection there.
 The specification allows a static IR drop of 3% a rail at the slow corner,
 18.9 mV at 0.63 V (the block plan, Power grid). The drops at the two levels
 add, so the limit is shared between the top and the block. The block's own
-drop, measured from its M9 pins, is its share. On release 1.0's routed
+drop, measured from its M9 pins, is its share. On release 1.1's routed
 database sign-off measured 1.07% (6.75 mV) at the slow corner on the
-workload, and 0.98% (6.9 mV of 0.7 V) at the typical corner, where the
-release run took it, so the top has about 1.9% left. The flow's own final
-report prints over 5% for the same database, at an activity that is not
+workload, so the top has about 1.9% left. The flow's own final report
+prints over 5% for the same kind of database, at an activity that is not
 the workload's (run record "Full pass 5"). The top must keep
 its drop from its supply to the block's M9 straps within 3% less that share.
 The block's analysis adds 2 mW of static power for each ``fakeram_256x64``
@@ -124,25 +124,24 @@ front end and the demapper see across the block's ports.
 
 The timing models carry the clock's arrival at the block's registers as
 clock tree paths (rising edge), the earliest with the SDC's early derate and
-the latest with its late one. From release 1.0's routed database (commit
-3ca2f6c) they are the following.
+the latest with its late one. From release 1.1's routed database (commit
+6b54fec) they are the following.
 
 ========= ============== ============== ================== ==================
 corner    ``clk``        ``clk``        ``ring_clk``       ``ring_clk``
           earliest, ps   latest, ps     earliest, ps       latest, ps
 ========= ============== ============== ================== ==================
-slow      211.9          317.0          63.8               82.8
-typical   170.6          265.0          53.5               70.2
-fast      149.4          239.4          48.4               64.3
+slow      211.9          318.3          63.3               83.8
+typical   170.7          266.6          53.0               71.5
+fast      149.5          241.1          47.8               65.6
 ========= ============== ============== ================== ==================
 
-On the same database our clock check measured 327.8 ps of insertion delay
-and 72.1 ps of skew at the slow corner, and 244.3 and 67.6 ps at the fast
-corner, with the SDC's derates (run record "Full pass 4", Sign-off of the
-ECO's database). Sign-off put every
-register on a port path within 33.6 ps of the mean arrival, which is
-265.4 ps at the slow corner, 214.1 ps at the typical and 188.2 ps at the
-fast one.
+On the same database our clock check measured 329.1 ps of insertion delay
+and 73.4 ps of skew at the slow corner, and 245.9 and 69.2 ps at the fast
+corner, with the SDC's derates (run record "Full pass 6", Own checks).
+Sign-off put every register on a port path within 34.4 ps of the mean
+arrival, which is 265.6 ps at the slow corner, 214.3 ps at the typical and
+188.4 ps at the fast one.
 
 Balancing at the top
 --------------------
@@ -261,9 +260,9 @@ capacitance, because OpenSTA adds an output pin's capacitance to the load
 that the pin drives, and the flat figures already include the block's own
 net up to the pin.
 
-``make views-build`` took about 28 minutes for the three corners on release
-1.0's database, nearly all of it in these sessions, which read the SPEF
-again 13 times each.
+``make views-build`` took 10 minutes 27 seconds on three sessions
+(``-j3``) on release 1.1's database, nearly all of it in these sessions,
+which read the SPEF again 13 times each.
 
 Reading the models at the top
 -----------------------------
@@ -312,7 +311,7 @@ reports in ``build/views/compare/`` give a table by arc and interface and end
 in a verdict line. ``make views-compare-negative`` checks that a slow model
 with one setup value 2 ps short fails.
 
-On release 1.0's database (commit 3ca2f6c) every corner passed, with 3,238
+On release 1.1's database (commit 6b54fec) every corner passed, with 3,238
 figures a corner and none optimistic. The least pessimism is 0.0 ps in every
 arc class at every corner. The table gives the largest pessimism, model
 against flat timing, of one bit and transition.
@@ -322,20 +321,21 @@ arc                                      slow, ps     typical, ps  fast, ps
 ======================================== ============ ============ ============
 input setup                              0.0          0.0          0.0
 input hold                               0.0          0.0          0.0
-late clock-to-output at 10 fF            0.4          0.3          0.2
+late clock-to-output at 10 fF            0.3          0.3          0.2
 late clock-to-output, any load           10.1         10.7         10.8
-early clock-to-output at 10 fF           0.2          0.1          0.1
+early clock-to-output at 10 fF           0.2          0.2          0.1
 early clock-to-output, any load          9.1          9.6          9.8
 clock tree paths                         0.0          0.0          0.0
 ======================================== ============ ============ ============
 
-Up to 23 fF the output tables lie within 0.8 ps of flat timing at every
-corner. The larger figures come from the midpoint correction on the
-segments above 46 fF.
+On release 1.0's database the output tables lay within 0.8 ps of flat
+timing up to 23 fF at every corner, and the larger figures came from the
+midpoint correction on the segments above 46 fF. We have not split the
+figures by load on release 1.1's database.
 
 The same comparison fails release 1.0's models, each read for both ``-min``
 and ``-max`` as a top reads a single model. The table gives the largest
-optimism of one bit and transition.
+optimism of one bit and transition, on release 1.0's database.
 
 ======================================== ============ ============ ============
 arc                                      slow, ps     typical, ps  fast, ps
@@ -396,59 +396,55 @@ not check. The models are written in ``func`` only (Modes and scan).
 Constraints for the top
 =======================
 
-``karoo_fde_func.sdc`` and ``karoo_fde_shift.sdc`` hold the block's two
-modes as plain SDC for the top, in ps and fF. ``scripts/write_top_sdc.tcl``
-writes them from ``flow/constraints/func.sdc`` and ``shift.sdc`` on the
-routed database. It reads each mode in one sta session per corner, the way
-sign-off does (clock tree built, ``scan_en`` held at 0 in the functional
-mode and at 1 in scan shift), records every SDC command with the values it
-was given and writes the commands out with numbers and object queries only.
-Nothing is sourced and no variable or environment setting is left. Each file
-holds the clocks and their uncertainties, propagated clocks, the case analysis
-on ``scan_en``, driving cells and loads, the derates, every port delay and
+``karoo_fde_MODE_CORNER.sdc`` (``func`` and ``shift``, ``slow``, ``typical``
+and ``fast``) hold the block's two modes as plain SDC for the top, in ps and
+fF, one file for each corner. ``scripts/write_top_sdc.tcl`` writes them from
+``flow/constraints/func.sdc`` and ``shift.sdc`` on the routed database. It
+reads each mode in one sta session per corner, the way sign-off does (clock
+tree built, ``scan_en`` held at 0 in the functional mode and at 1 in scan
+shift), records every SDC command with the values it was given and writes
+the commands out with numbers and object queries only. Nothing is sourced
+and no variable or environment setting is left. Each file holds the clocks
+and their uncertainties, propagated clocks, the case analysis on
+``scan_en``, driving cells and loads, the derates, every port delay and
 every exception, with the reasons from the flow's SDC kept as comments. Its
-first line names the generator and the database it was resolved on.
+first line names the mode, the corner, the generator and the database it was
+resolved on.
 
 The port budgets count from the mean clock arrival at the registers. In the
 flow's SDC the sign-off helper finds the register nearest that mean in each
-session, so each corner can get a different one. A plain file can name only
-one, so the generator picks the register whose early and late arrivals stay
-closest to each corner's own pick at all three corners. On release 1.0 that
-is exact for ``ring_clk`` (``u_ring.chain[19]``) and within 0.80 ps in the
-functional mode and 0.83 ps in scan shift for ``clk``. A port path on ``clk``
-can therefore move by up to that much against the block's own SDC, and the
-top should take the budgets as good to 1 ps.
+session, so each corner gets a different one, and a plain file can name only
+one. Each file names its own corner's register, so the top reads the file
+of the corner that it times. A single file a mode, with the register that
+stays closest to each corner's own pick at all three corners, missed the
+block's port slacks by up to 1.107 ps on release 1.1's database (0.83 ps on
+release 1.0's), which is why there is a file a corner.
 
 ``make -j2 views-sdc-check`` reads each file in sta on the final netlist and
-its SPEF, one mode and corner per session, with the kit's slow, typical and
-fast Liberty and the macros' views. It compares the worst setup and hold
-slack and every port's slack with those of the block's own SDC read in the
-same session setup. It fails on a warning or error while reading, a query
-that matches nothing, a line that is not plain SDC, a change in what
+its SPEF, one mode and corner per session, with the kit's Liberty of that
+corner and the macros' views. It compares the worst setup and hold slack
+and every port's slack with those of the block's own SDC read in the same
+session setup. It fails on a warning or error while reading, a query that
+matches nothing, a line that is not plain SDC, a change in what
 ``check_setup`` reports, or a slack that differs by more than 1.0 ps.
 ``make views-sdc-check-negative`` moves the sample input budget by 5 ps and
-must see the check fail. On the release 1.0 database (commit 3ca2f6c) it
-gives these figures (ps, top less block):
+must see the check fail. On release 1.1's database, in a clone of commit
+d23e1e7 reading full pass 6's results, it gives these figures (ps, top less
+block):
 
-====== ======= ======== ======== ======= ======== ======== ======= ============= ===================
-mode   corner  setup,   setup,   diff.   hold,    hold,    diff.   largest port  at
+====== ======= ======== ======== ======= ======== ======== ======= =============
+mode   corner  setup,   setup,   diff.   hold,    hold,    diff.   largest port
                block    top              block    top              difference
-====== ======= ======== ======== ======= ======== ======== ======= ============= ===================
-func   slow       1.483    1.483   0.000   27.882   27.882   0.000         0.773 setup coef_data[17]
-func   typical  188.284  188.398   0.114   12.988   12.988   0.000        -0.429 hold sym0_valid
-func   fast     272.956  272.154  -0.802    3.817    3.817   0.000        -0.802 setup coef_data[35]
-shift  slow     952.315  952.315   0.000   34.001   34.001   0.000        -0.828 setup coef_data[22]
-shift  typical 1003.808 1003.808   0.000   17.826   17.826   0.000         0.359 setup scan_in[5]
-shift  fast    1032.689 1032.689   0.000   10.131   10.131   0.000         0.830 setup coef_data[11]
-====== ======= ======== ======== ======= ======== ======== ======= ============= ===================
+====== ======= ======== ======== ======= ======== ======== ======= =============
+func   slow       7.450    7.450   0.000   28.168   28.168   0.000         0.000
+func   typical  188.866  188.866   0.000   13.281   13.281   0.000         0.000
+func   fast     272.429  272.429   0.000    2.663    2.663   0.000         0.000
+shift  slow     948.668  948.668   0.000   33.284   33.284   0.000         0.000
+shift  typical 1001.451 1001.451   0.000   17.040   17.040   0.000         0.000
+shift  fast    1030.820 1030.820   0.000    8.020    8.020   0.000         0.000
+====== ======= ======== ======== ======= ======== ======== ======= =============
 
-Register paths set the worst slack everywhere except in the functional mode
-at the typical and fast corners, where ``coef_valid`` sets the worst setup
-slack, so those two differences are the reference register's. Neither file
-gave a warning or an unmatched query. With each corner's own register instead
-(the generator takes a corner as its last argument) every slack of the
-functional mode matches to 0.001 ps, so the reference register is the only
-difference.
+No file gave a warning or an unmatched query.
 
 Modes and scan
 ==============
@@ -538,9 +534,10 @@ Configuration transfer.
 Power
 =====
 
-On the bench's sustained workload, sign-off's power check gave 58.0 mW for
-release 1.0 at the typical corner and 55.7 mW at the slow corner, of which
-37.4 mW are the ten macros. The
+On the bench's sustained workload, sign-off's power check gave 55.7 mW for
+release 1.1 at the slow corner, where the specification sets its targets,
+of which 37.4 mW are the ten macros. Release 1.0 gave 58.0 mW at the
+typical corner. The
 kit has only typical views of the ``fakeram`` and ``fakeregfile`` macros, so
 the macro share and every total that includes it are estimates. The top
 carries two instances and budgets for both.
@@ -563,10 +560,8 @@ Views
 flow's final results after the ECO) into ``build/views`` and copies the
 abstract and the six timing models into ``views/``. Sign-off compares
 those with the ones that it builds. The other views are build products
-and are never committed. The abstract in ``views/`` is release 1.0's. The
-timing models there are release 1.0's too, from the earlier Liberty script,
-which wrote one model a corner without the derates, until ``make views``
-writes them again.
+and are never committed. The abstract and the models in ``views/`` are
+release 1.1's.
 
 ==================== ================================ =========================================================== ===========
 view                 file                             how it is made                                              kept
@@ -584,8 +579,8 @@ flat port arcs       ``arcs/flat_slow.tsv``,          ``scripts/write_liberty.tc
                      ``arcs/flat_fast.tsv``
 netlist              ``karoo_fde.v``                  copy of the final netlist                                   built
 parasitics           ``karoo_fde.spef``               copy of the final extraction                                built
-constraints          ``karoo_fde_func.sdc``,          ``scripts/write_top_sdc.tcl``, plain SDC by mode            built
-                     ``karoo_fde_shift.sdc``
+constraints          ``karoo_fde_func_slow.sdc``,     ``scripts/write_top_sdc.tcl``, plain SDC by mode and        built
+                     and one a mode and corner        corner
 approved-list report ``karoo_fde_cells.rpt``          ``scripts/cell_report.tcl`` on the final netlist            built
 ==================== ================================ =========================================================== ===========
 

@@ -388,6 +388,7 @@ run                             synthesized  placed      flops
 ``WORD_BITS`` 10, trial 5       123,010      127,502     14,991
 full pass 1, routed             123,010      125,396     14,991
 release 1.0, routed            123,010      126,313     14,991
+release 1.1, routed            123,010      126,315     14,991
 =============================== ============ =========== ====================
 
 Trial counts include 5,454 tap cells and the 10 macros. The routed count is
@@ -469,7 +470,7 @@ at the typical corner on the workload, with the specification's static macro
 figures added to each macro's own power. The specification sets its targets
 at the slow corner, where 3% is 18.9 mV of 0.63 V, and sign-off takes the
 drop there. On release 1.0's database it is 1.07% at the slow corner and
-0.98% at the typical one.
+0.98% at the typical one, and on release 1.1's 1.07% at the slow corner.
 
 ============================ ========== ==========================================
 load                         power      current
@@ -589,9 +590,11 @@ nets (full pass 3). The wide wires took the trunk's wire delay from 21 to
 extracted, the tree of full pass 4 measures 328.9 ps of insertion and
 72.8 ps of skew at the slow corner and 247.1 and 70.0 ps at the fast one,
 in both modes, with one clock pin at 63.4 ps at the typical corner. The
-ECO split that pin's leaf, and the released tree measures 327.8 ps and
+ECO split that pin's leaf, and release 1.0's tree measures 327.8 ps and
 72.1 ps at the slow corner, 244.3 and 67.6 ps at the fast one, with no
-clock pin over 44.4 ps at the typical corner.
+clock pin over 44.4 ps at the typical corner. Release 1.1's measures 329.1
+and 73.4 ps at the slow corner, 245.9 and 69.2 ps at the fast one, with no
+clock pin over 52.9 ps at the typical corner.
 
 Timing budget
 =============

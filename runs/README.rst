@@ -26,6 +26,8 @@ full-4-eco 061c813   eco    +1.5     0.00      +3.8      none       0      15,35
 full-5     23da705   route  -6.7     -0.019    -18.5     none       0      15,297   full-5.rst
 eco1       23da705   eco    -3.7     n/r       -0.6      none       1 m    n/r      full-5.rst
 full-5-eco f61dc9c   eco    n/a      n/a       n/a       none       2 m    n/a      full-5.rst
+full-6     eb5aa3b   route  -6.7     -0.019    -18.5     none       0      15,297   full-6.rst
+full-6-eco eb5aa3b   eco    +7.4     0.00      +2.7      none       0      15,352   full-6.rst
 ========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
 
 Up to trial 5, hold is the fast corner's total (TNS) before the tree, in ps,
@@ -43,3 +45,5 @@ incremental routing tried on full pass 4's database, timed with the flow's
 extraction in OpenSTA (the same script matches sign-off on release 1.0),
 and the full-5-eco row is full pass 5's ECO, whose routing did not finish
 clean. An "m" under DRC counts the router's own markers, since no deck ran.
+Full pass 6 routed the same DEF again, so its full-6 row repeats full-4's
+too, and its full-6-eco row is release 1.1 (release-1.1.rst).

@@ -9,59 +9,60 @@ engines that cancel eight postcursor taps and stream one soft symbol per
 cycle each. It is one flat hardened block, `karoo_fde`, on ASAP7 at 900 MHz
 with the approved cell list and ten SRAM macros.
 
-![Routed karoo_fde, release 1.0](runs/full-4-eco-route.png)
+![Routed karoo_fde, release 1.1](runs/full-6-eco-route.png)
 
-The routed block of release 1.0: the transforms' register files and the
+The routed block of release 1.1: the transforms' register files and the
 coefficient RAM on the north edge, the block buffers on the south edge, the
 engines east of them. The picture is from `make layout-image` on the final
-database, reduced to 640 pixels across.
+database at 640 pixels for the die.
 
 ## Status
 
-Release 1.0 (commit 3ca2f6c) is **signed off** and stays the block's
-release. Full pass 4 with its fourth ECO ended SIGNOFF PASS in
-`signoff run signoff/karoo_fde.toml -j 8 --record` at commit 1adf2f0 and
-again in the release run at commit 3ca2f6c, and every one of our own checks
-of its final layout passes (run records "Full pass 4" and "Release 1.0").
-The table below gives that run's figures. Its database was built by the
-steps of `make signoff` in a clean checkout, each step rerun where its
-inputs changed, and its setup at the slow corner is met by 1.5 ps.
+Release 1.1 (commit 6b54fec) is **signed off**. Its release run,
+`signoff run signoff/karoo_fde.toml -j 8 --release`, ended SIGNOFF PASS
+with nothing open on the database of full pass 6 (run records "Full pass
+6" and "Release 1.1"), and every one of our own checks of that database
+passes. The table below gives its figures. Release 1.0 (commit 3ca2f6c)
+stays buildable as released.
 
-Release 1.1, of the same RTL (frozen at commit ce5cf29), is under way. Its
-flow is in place (run record "Full pass 5"):
+Full pass 6 is one uninterrupted `make signoff` from an empty `build/` in
+a fresh clone of commit eb5aa3b on fifteen threads. It took 3 hours 36
+minutes: 1 hour 31 minutes of flow to GDS, 1 hour 19 minutes of ECO, 10
+minutes of views and 18 minutes of sign-off, with the own checks after
+them. Its sign-off passed 27 checks and failed `rebuilt` alone, because
+eb5aa3b still held release 1.0's three models. The plain SDC check failed
+too, since one file a mode cannot name one reference register that fits
+the mean clock arrival of all three corners (1.107 ps off at most). The
+release commit adds to eb5aa3b the views and sign-off figures of that
+build and one plain SDC a mode and corner, which match the block's own
+constraints to 0.000 ps on the same database. Nothing that the flow or the
+ECO reads changed.
+
+Release 1.1 brings
 
 - timing models, late and early for each corner, that bound the block at
   every port against flat timing with the SDC's derates, and a comparison
-  that fails on any figure more than 1 ps optimistic (release 1.0's models
-  fail it with 3,155 figures at the slow corner);
-- plain SDCs for the top, checked in OpenSTA against the block's own
-  constraints within 1 ps at every corner;
+  that fails on any figure more than 1 ps optimistic (3,238 figures a
+  corner pass, and release 1.0's models fail it with 3,155 at the slow
+  corner);
+- plain SDCs for the top, one a mode and corner, checked in OpenSTA against
+  the block's own constraints within 1 ps at every corner;
 - an ECO whose routing keeps the first routing's wires and routes the nets
-  that it changed, with the cause of its earlier DRT-1231 stop found and
-  searched for before routing (on this design it still ends in the full
-  reroute, below);
-- fifteen threads in the stages that scale (detailed routing 55 minutes,
-  against 101 on eight), and CI that takes its cores from the machine;
+  that it changed, and falls back to routing the whole block again in a new
+  session when markers outlast 10 iterations, as it did here;
+- fifteen threads in the stages that scale, and CI that takes its cores
+  from the machine;
 - power and static drop taken at the slow corner, where the specification
-  sets its targets (1.07% on release 1.0's database).
+  sets its targets.
 
-Full pass 5, built by the steps of `make signoff` from an empty `build/`
-at commit 23da705 on fifteen threads, routed to a DEF that is line for line
-full pass 4's. Its ECO did not finish: routing only the changed nets left
-two spacing markers between two wide clock nets of engine 0, which three
-attempts could not clear, so the ECO now falls back to the full reroute
-that cleared them in release 1.0. That fallback has not run yet, so
-full pass 5 has no sign-off run, and the new views and SDC checks
-have run on release 1.0's database only.
-
-What is open for release 1.1: an ECO routing that stays clean without the
-full reroute, one uninterrupted `make signoff` from an empty `build/` at
-the release commit within five hours, and the release run after it. None
-has been made. The weaknesses below stay.
+What stays open: no uninterrupted `make signoff` of the release commit
+itself has run, and the ECO's incremental routing still leaves two spacing
+markers between two wide clock nets, so the ECO routed the whole block
+again (47 minutes). The weaknesses below stay.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock | 1.111 ns, 35 ps setup and 8 ps hold uncertainty, 5% OCV | setup +1.5 ps (SS), +188 ps (TT), +272 ps (FF); hold +3.8 ps (FF), +13.0 ps (TT), +27.9 ps (SS); shift mode setup +952 ps, hold the same as func | `signoff run` (slack) |
+| core clock | 1.111 ns, 35 ps setup and 8 ps hold uncertainty, 5% OCV | setup +7.4 ps (SS), +189 ps (TT), +272 ps (FF); hold +2.7 ps (FF), +13.3 ps (TT), +28.2 ps (SS); shift mode setup +949 ps, hold the same as func | `signoff run` (slack) |
 | throughput | one block per 256 cycles | 256.00 cycles a block | `signoff run` (goals) |
 | bench | self-checking, every run passes | every run passes, bit-exact with the model, and on both netlists (gatesim) | `signoff run` (bench, gatesim) |
 | coverage | 90% of lines and branches | 99.8% and 99.9% | `signoff run` (coverage) |
@@ -69,20 +70,20 @@ has been made. The weaknesses below stay.
 | equivalence | routed netlist equal to synthesis and RTL | proved | `signoff run` (equiv, rtl) |
 | four-state reset | no control output unknown after reset | passes, 1,099 cycles | `make reset-x` |
 | ring configuration take (D-1) | neither mixed value taken | 19 of 19 checks pass; a one-sample ring fails 18 | `make ring-bench` |
-| approved cells | no instance off the list | passes, 126,313 standard cells of 231 masters | `make cells-check-final` |
+| approved cells | no instance off the list | passes, 126,315 standard cells of 231 masters | `make cells-check-final` |
 | SLVT share | at most 35% of cells | 0.9%, no SLVT flop | `make check-floorplan-final` |
 | outline | 36,330 to 36,600 um2 die, about 1.6:1 | 241.056 by 151.47 um die (36,513 um2), 238.896 by 149.31 um core | `signoff run` (size) |
 | utilization | 53% at RTL freeze | 52.9% at the floorplan, 54.8% routed | floorplan log; `make check-floorplan-final` |
-| insertion delay and skew | at most 350 ps and 80 ps | `clk` 327.8 ps and 72.1 ps at SS, 244.3 and 67.6 ps at FF, the same in shift; `ring_clk` 111.0 and 6.7 ps | `make clock-tree` |
-| port registers | within 55.6 ps of the mean arrival (sign-off) | within 33.6 ps | `signoff run` (clocks) |
-| clock-pin slew | 60 ps at TT (sign-off) | 44.4 ps at the worst of 14,991 pins | `signoff run` (clocks) |
-| data slew | Liberty's 320 ps | 280.6 ps at SS, 255.3 ps at FF | `signoff run` (electrical) |
+| insertion delay and skew | at most 350 ps and 80 ps | `clk` 329.1 ps and 73.4 ps at SS, 245.9 and 69.2 ps at FF, the same in shift; `ring_clk` 112.1 and 8.4 ps | `make clock-tree` |
+| port registers | within 55.6 ps of the mean arrival (sign-off) | within 34.4 ps | `signoff run` (clocks) |
+| clock-pin slew | 60 ps at TT (sign-off) | 52.9 ps at the worst of 14,991 pins | `signoff run` (clocks) |
+| data slew | Liberty's 320 ps | 281.4 ps at SS, 257.2 ps at FF | `signoff run` (electrical) |
 | port budgets | `smp_` 450, `sym` 500, `coef_` 560 ps, ring 4 ns | in the SDC from the mean arrival | `signoff run` (sdc, constrained) |
 | routing layers | signals M2 to M7, M8 and M9 for power | nothing above M7, no opens, shorts or router markers | `signoff run` (routing) |
 | scan | 8 chains on `clk`, 1 on `ring_clk` | 9 chains shift through the routed netlist | `make scan-shift-final` |
-| power | none given | 58.0 mW at TT on the workload, 37.4 mW of it the macros (an estimate on typical-only macro models) | `signoff run` (power) |
-| static IR drop | at most 3% a rail | 0.98% (6.9 mV) | `signoff run` (ir) |
-| DRC | clean | no marker beyond the 18 rules that stock blocks break too | `signoff run` (drc) |
+| power | none given | 55.7 mW at SS on the workload, 37.4 mW of it the macros (an estimate on typical-only macro models) | `signoff run` (power) |
+| static IR drop | at most 3% a rail | 1.07% (6.75 mV) at SS | `signoff run` (ir) |
+| DRC | clean | no marker beyond the 17 rules that stock blocks break too | `signoff run` (drc) |
 | LVS | clean | clean | `signoff run` (lvs) |
 
 The RTL is frozen at commit ce5cf29, and the outline is fixed at a core of
@@ -91,18 +92,21 @@ freeze).
 
 ## Release
 
-Release 1.0 is commit 3ca2f6c, and a checkout of that commit rebuilds it.
-Its release run, `signoff run signoff/karoo_fde.toml -j 8 --release`,
-ended SIGNOFF PASS with nothing open (run record "Release 1.0"), and the
-table above gives its figures, which equal those of the recorded run
-before it. Its views, in `views/` until release 1.1 replaces them, are the
-LEF abstract and one timing model a corner, written by that commit's
-`make views-build` from the final database; the integration notes give
-their error against flat timing, which the models of release 1.1 remove.
-The commits after 3ca2f6c change the flow, the views and the sign-off
-configuration for release 1.1 (Status). Sign-off of a later commit
-compares `views/` with six models a database and fails `rebuilt` until
-`make views` writes them from release 1.1's database.
+Release 1.1 is commit 6b54fec. Its release run,
+`signoff run signoff/karoo_fde.toml -j 8 --release`, ended SIGNOFF PASS
+with nothing open on full pass 6's database (run record "Release 1.1"),
+and the table above gives its figures, which equal those that the sign-off
+run of full pass 6's `make signoff` recorded in `runs/signoff.csv`. Its
+views in `views/` are the LEF abstract and a late and an early timing
+model a corner, written by `make views` from that database; the
+integration notes say how the top reads them and give their comparison
+with flat timing. The plain SDCs a mode and corner, the GDS, the netlist
+and the SPEF are build products of `make views`.
+
+Release 1.0 is commit 3ca2f6c, and a checkout of that commit rebuilds it
+(run record "Release 1.0"). Its models, one a corner from
+`write_timing_model`, understate the block by up to 32.2 ps of setup at
+the slow corner and fail the comparison of release 1.1.
 
 The release run's notes say what sign-off left out. Its DRC deck ran on 80
 of the die's 400 windows, its LVS traces metal and vias to the cells' pins
@@ -146,8 +150,8 @@ clock and data undriven.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow up to each stage, in `build/flow`, fifteen threads on the cores that make may use; `finish` writes the GDS |
 | `make ir-place` | the flow's static IR-drop analysis on the placed database, with the macros' design currents |
 | `make check-floorplan`, `cells-check-place`, `scan-shift` | the project's own checks of the placed design |
-| `make eco` | the scripted ECO on the routed database, as the flow variant `eco`: repair and legalization, then `make eco-route`, which routes the changed nets and keeps every other wire |
-| `make views` | the LEF abstract, the late and early timing models a corner a session, the plain SDC of each mode, the approved-list report and the hand-off copies, from the final database; the abstract and models go to `views/` |
+| `make eco` | the scripted ECO on the routed database, as the flow variant `eco`: repair and legalization, then `make eco-route`, which routes the changed nets and keeps every other wire, and routes the whole block again in a next attempt when markers outlast 10 iterations |
+| `make views` | the LEF abstract, the late and early timing models a corner a session, the plain SDC of each mode and corner, the approved-list report and the hand-off copies, from the final database; the abstract and models go to `views/` |
 | `make views-compare`, `views-sdc-check` | the models against flat timing and the plain SDCs against the block's own, each failing on a figure off by more than 1 ps; the `-negative` targets show each failing on a bad input |
 | `make stock-ir` | the flow's own static drop analysis of the final database and its worst point, at the flow's default activity |
 | `make signoff` | the whole level from the sources to GDS with the ECO, the views and their checks, `signoff run` on every check (recorded in `runs/signoff.csv`), and the own checks of the final layout (`cells-check-final`, `check-floorplan-final`, `clock-tree`, `scan-shift-final`, `reset-x`); each step's time goes to `build/signoff-times.txt` and `make stage-times` lists the flow's; not part of CI |
@@ -175,28 +179,34 @@ with an empty `HOME` beside a routing run, against an aim of 20 minutes.
 - OpenSTA drops the kit ICG's only rising arc when `SE` is held at 1, so in
   the shift mode our clock check leaves the gates' test pins unknown to
   measure the arrivals. The flow leaves `scan_en` free for the same reason.
-- The ECO's routing keeps the first routing's wires, but on full passes 4
-  and 5 it left two spacing markers between two wide clock nets that it
-  could not clear, and it then falls back to routing the whole block again
-  (about 55 minutes on fifteen threads, after about 25 for the first try).
-  The cause is not found (run record "Full pass 5"). Its check for cut
-  wire ends that would stop the router with DRT-1231 knows only each pin's
-  preferred access point, since the database does not give the router's
-  others, and looks only at the 0th iteration's worker edges. A stop that
-  it did not foresee costs one more attempt (`make eco` allows three).
+- The ECO's routing keeps the first routing's wires, but on full passes 4,
+  5 and 6 it left two spacing markers between two wide clock nets that it
+  could not clear, and it then routes the whole block again in a new
+  session (47 minutes on fifteen threads in full pass 6, after 23 for the
+  first try). The cause is not found (run record "Full pass 5"). The
+  fallback writes its wire-free database over `5_4_eco_place.odb`, so a
+  later `make eco-route` without `make eco` routes the whole block too.
+  The check for cut wire ends that would stop the router with DRT-1231
+  knows only each pin's preferred access point, since the database does
+  not give the router's others, and looks only at the 0th iteration's
+  worker edges. A stop that it did not foresee costs one more attempt
+  (`make eco` allows three).
 - The ECO repairs on the first routing's parasitics, and its new and changed
   nets are timed without wire, which is optimistic for setup, so it repairs
   setup to 20 ps. A split leaf's two nets get a star estimate of their wire
   and their registers 10 ps more hold uncertainty while hold is repaired;
-  both are estimates, not extractions.
+  both are estimates, not extractions. After full pass 6's full reroute
+  sign-off gave +7.45 ps of setup and +2.66 ps of hold.
 - The timing models' checks are single values measured with ideal edges at
   the pins. With the SDC's `BUFx4` driving them, input setup grew by up to
   31.7 ps and `clk`'s latency by 10.9 ps at the slow corner (integration
   notes, Timing models). The models and the flat figures that they are
   compared with come from one measuring script, `scripts/port_arcs.tcl`.
-- The plain SDC for the top names one reference register a clock, which is
-  within 0.83 ps of each corner's mean arrival, so its port slacks may
-  differ from the block's SDC by that much.
+- A plain SDC for the top names one reference register a clock, and the
+  register nearest the mean arrival differs between corners, so there is a
+  file for each mode and corner, and the top must read the one of the
+  corner that it times. The best single file a mode missed the block's
+  port slacks by up to 1.107 ps on full pass 6's database.
 - The ECO's skew step only slows early leaves. A smaller leaf unloads its
   parent and brings its neighbours earlier, so on full pass 4 its first
   round raised the skew and was undone; shifting whole gate domains at
