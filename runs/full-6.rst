@@ -84,6 +84,38 @@ the second attempt routed the whole block again. Without the fallback the
 ECO would take about 31 minutes, and ``make signoff`` about 2 hours 48
 minutes.
 
+The two markers of the incremental routing
+==========================================
+
+We ran the first attempt's routing once more on full pass 5's legalized
+database (the same as this pass's) with the routing script of commit
+eb5aa3b on 15 threads, stopped after its 10 iterations, and wrote its DEF. The markers were the
+same two, between ``clknet_3_7_0_u_dfe0.setup_clk``, which the ECO kept,
+and ``clknet_2_3__leaf_u_dfe0.engine_clk``, which it routed again. Both nets
+carry the tree's ``clock_wide`` rule.
+
+============ ========================================== ==========================================
+marker       kept ``setup_clk``                         rerouted ``engine_clk``
+============ ========================================== ==========================================
+M6, x 187.10 M6 wire on y 41.296 from x 187.212 east,   M6 wire on the same track from x 185.424,
+to 187.13    via to M5 at its west end                  via to M5 at x 187.020, so the two ends
+                                                        face each other 32 nm apart
+M5, y 41.16  the access stack of ``clkbuf_leaf_44``'s   a jog down from M6 at y 41.296 through M5
+to 41.23     A pin, M4 to M6 at x 210.492 up to         and M4 at the same x 210.492, 68 nm above
+             y 41.104                                   the kept stack
+============ ========================================== ==========================================
+
+In the first routing ``engine_clk`` ran on M6 at y 40.464 and met neither
+shape. In the full reroute the leaf buffer's pin took another access point
+(y 41.265 on M1 instead of 41.085), ``setup_clk`` climbed at x 210.780, and
+``engine_clk`` took the M6 track at y 41.104. So the incremental router puts
+the rerouted wide net's ends on the track and column of the kept wide
+net's vias and does not move them in its repair iterations, while a
+routing that may move both nets and the pin's access point does not make
+them. Why the repair iterations leave the two ends where they are is not
+found. Routing ``setup_clk`` again with its pin access computed anew, and
+not from the stored preferred point, is the next trial.
+
 The ECO's margins on a routed database
 ======================================
 
@@ -200,7 +232,7 @@ What was not run or stays open
   6b54fec) builds the same database, since nothing before the views
   changed, but no uninterrupted ``make signoff`` of that commit has run.
 - The ECO's incremental routing again left two spacing markers after 10
-  iterations, and the full reroute took 47 minutes. The cause is not found
-  (run record "Full pass 5").
+  iterations, and the full reroute took 47 minutes. Their geometry is
+  read above; why the router does not repair them is not found.
 - The plain SDC check with files a corner ran on this pass's database in a
   separate clone, not in ``make signoff``.

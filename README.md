@@ -160,8 +160,9 @@ CI places without the timing- and routability-driven passes of global
 placement, which take 24 of its 25 minutes at this size; nothing that CI
 checks depends on them. `.ci/run` at commit 23da705 with the present script
 passed on fresh clones in 1,209 s on all 15 cores and in 1,355 s under
-`taskset -c 0-7` with an empty `HOME`, and at commit b345e9a in 1,337 s
-with an empty `HOME` beside a routing run, against an aim of 20 minutes.
+`taskset -c 0-7` with an empty `HOME`, and at the release commit 6b54fec
+in 1,068 s on all 15 cores with an empty `HOME`, against an aim of 20
+minutes.
 
 ## Known weaknesses
 
@@ -183,9 +184,11 @@ with an empty `HOME` beside a routing run, against an aim of 20 minutes.
   5 and 6 it left two spacing markers between two wide clock nets that it
   could not clear, and it then routes the whole block again in a new
   session (47 minutes on fifteen threads in full pass 6, after 23 for the
-  first try). The cause is not found (run record "Full pass 5"). The
-  fallback writes its wire-free database over `5_4_eco_place.odb`, so a
-  later `make eco-route` without `make eco` routes the whole block too.
+  first try). The rerouted net ends 32 and 68 nm from the kept net's vias
+  on the same track and column, and why the router leaves them there is
+  not found (run record "Full pass 6"). The fallback writes its wire-free
+  database over `5_4_eco_place.odb`, so a later `make eco-route` without
+  `make eco` routes the whole block too.
   The check for cut wire ends that would stop the router with DRT-1231
   knows only each pin's preferred access point, since the database does
   not give the router's others, and looks only at the 0th iteration's
