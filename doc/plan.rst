@@ -387,8 +387,8 @@ run                             synthesized  placed      flops
 ``WORD_BITS`` 10, trial 2       109,045      114,040     13,894
 ``WORD_BITS`` 10, trial 5       123,010      127,502     14,991
 full pass 1, routed             123,010      125,396     14,991
-release 1.0, routed            123,010      126,313     14,991
-release 1.1, routed            123,010      126,315     14,991
+release 1.0, routed             123,010      126,313     14,991
+release 1.1, routed             123,010      126,315     14,991
 =============================== ============ =========== ====================
 
 Trial counts include 5,454 tap cells and the 10 macros. The routed count is

@@ -1,6 +1,6 @@
-=============================================================
+===============================================================
 Full pass 6: one uninterrupted make signoff from an empty build
-=============================================================
+===============================================================
 
 The sixth pass of the full-size ``karoo_fde`` is one uninterrupted
 ``make signoff`` in a fresh clone of commit eb5aa3b with an empty
