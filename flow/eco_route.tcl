@@ -119,23 +119,6 @@ foreach net $rerouted {
 }
 puts "ECO routing: [llength $rerouted] kept nets routed again for their pins' access"
 
-# Wide clock nets
-# A clock net that the ECO changes is routed again through wide clock nets
-# that it kept, and on full passes 4 to 7 two spacing markers between two
-# such nets outlasted every repair iteration, even with both nets, or every
-# wire within 5 um of them, routed again. Routing all the nets of the
-# clock_wide rule together cleared them in 5 iterations on full pass 5's
-# legalized database (run record "Full pass 7"), where 88 of them had kept
-# their wires.
-set wide 0
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr wide
-  }
-}
-puts "ECO routing: $wide kept wide clock nets routed again"
-
 # The router can still stop on a pin that the search above did not foresee.
 # We then remove that net's wire too, keep the database for the next
 # attempt, which flow.mk starts, and stop.
@@ -180,11 +163,17 @@ proc karoo_markers {} {
   return $boxes
 }
 
-# Should markers still outlast 10 iterations, we remove every signal wire,
-# keep that database and leave the full reroute from the guides to the
-# next attempt. It must be a new session: a second detailed_route in the
-# same one keeps the first one's state, and on a small test block it
-# stalled at 9 markers where a new session routed the same database clean.
+# A marker between a rerouted net and a kept one can outlast every
+# iteration. On full pass 4's and full pass 5's databases two spacing
+# markers between two wide clock nets, one that the ECO changed and one
+# that it kept, stayed from the 4th iteration to the 64th, and again when
+# both nets were routed anew, and when every wire within 5 um of them was.
+# The full reroute of the fourth ECO cleared them. After 10 iterations with
+# markers left we remove every signal wire, keep that database and leave
+# the full reroute from the guides to the next attempt. It must be a new
+# session: a second detailed_route in the same one keeps the first one's
+# state, and on a small test block it stalled at 9 markers where a new
+# session routed the same database clean.
 set full $::env(RESULTS_DIR)/5_5_eco_full
 if {[file exists $full]} {
   karoo_route 64
