@@ -28,6 +28,8 @@ eco1       23da705   eco    -3.7     n/r       -0.6      none       1 m    n/r  
 full-5-eco f61dc9c   eco    n/a      n/a       n/a       none       2 m    n/a      full-5.rst
 full-6     eb5aa3b   route  -6.7     -0.019    -18.5     none       0      15,297   full-6.rst
 full-6-eco eb5aa3b   eco    +7.4     0.00      +2.7      none       0      15,352   full-6.rst
+full-7-eco 6b54fec   eco    +7.4     0.00      +2.7      none       0      15,352   full-7.rst
+eco-wide   1c20db0   eco    -2.6     -0.003    -1.4      none       0      15,352   full-7.rst
 ========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
 
 Up to trial 5, hold is the fast corner's total (TNS) before the tree, in ps,
@@ -47,3 +49,7 @@ and the full-5-eco row is full pass 5's ECO, whose routing did not finish
 clean. An "m" under DRC counts the router's own markers, since no deck ran.
 Full pass 6 routed the same DEF again, so its full-6 row repeats full-4's
 too, and its full-6-eco row is release 1.1 (release-1.1.rst).
+Full pass 7 is ``make signoff`` of the release commit, whose flow and ECO
+DEFs are byte for byte full pass 6's, so its row repeats full-6-eco. The
+eco-wide row is the ECO with every wide clock net routed again, on full
+pass 7's routed database.

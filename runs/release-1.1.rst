@@ -2,60 +2,65 @@
 Release 1.1
 ===========
 
-Release 1.1 of ``karoo_fde`` is commit 6b54fec. Its layout is full pass 6
-(run record "Full pass 6"), one uninterrupted ``make signoff`` from an
-empty ``build/`` in a fresh clone of commit eb5aa3b on 15 threads, which
-took 3 hours 36 minutes. Commit 6b54fec adds to eb5aa3b the views and the
-sign-off record of that build and the plain SDC a mode and corner, and
-changes nothing that the flow or the ECO reads. The RTL is frozen at commit
-ce5cf29. Release 1.0 (commit 3ca2f6c) stays buildable as released.
+Release 1.1 of ``karoo_fde`` is commit 6b54fec. One uninterrupted
+``make signoff`` from an empty ``build/`` in a fresh clone of that commit,
+full pass 7, ended SIGNOFF PASS with every own check passing in 3 hours 51
+minutes on 15 threads (run record "Full pass 7"). Its flow and ECO DEFs
+are byte for byte those of full pass 6, the same ``make signoff`` at commit
+eb5aa3b, which differs from 6b54fec only in the views and the sign-off
+record that it wrote and in one plain SDC a mode and corner (run record
+"Full pass 6"). The RTL is frozen at commit ce5cf29. Release 1.0 (commit
+3ca2f6c) stays buildable as released.
 
 Release run
 ===========
 
 ``signoff run signoff/karoo_fde.toml -j 8 --release`` in a fresh clone of
-commit 6b54fec with an empty ``signoff/pending``, on full pass 6's ECO
-results and views (``-D results=`` and ``-D views=`` naming that build), in
-17 minutes 18 seconds:
+commit 6b54fec with an empty ``signoff/pending`` ran twice. The first run
+read full pass 6's ECO results and views and took 17 minutes 18 seconds.
+The second read full pass 7's (``-D results=`` and ``-D views=`` naming
+that build) and took 21 minutes 1 second, with the trial ECO of commit
+1c20db0 routing beside it. Both ended SIGNOFF PASS with 29 checks passed
+and nothing open, with the same figures. The second:
 
 ::
 
     PASS  rebuilt      7 of 7 items passed, 0 s
     PASS  placement    4 of 4 items passed, 42 s
-    PASS  size         2 of 2 items passed, 45 s
-    PASS  structure    6 of 6 items passed, 61 s
+    PASS  size         2 of 2 items passed, 46 s
+    PASS  structure    6 of 6 items passed, 62 s
     PASS  grid         7 of 7 items passed, 63 s
-    PASS  design       14 of 14 items passed, 77 s
-    PASS  bench        16 of 16 items passed, 87 s
-    PASS  coverage     3 of 3 items passed, 176 s
-    PASS  equiv        6 of 6 items passed, 203 s
-    PASS  crossings    6 of 6 items passed, 269 s
-    PASS  lvs          7 of 7 items passed, 312 s
-    PASS  electrical   13 of 13 items passed, 382 s
-    PASS  parasitics   3 of 3 items passed, 384 s
-    PASS  slack        42 of 42 items passed, 386 s
-    PASS  corners      11 of 11 items passed, 386 s
-    PASS  power        4 of 4 items passed, 434 s
-    PASS  macros       19 of 19 items passed, 600 s
-    PASS  ir           2 of 2 items passed, 678 s
-    PASS  constrained  19 of 19 items passed, 679 s
-    PASS  clocks       16 of 16 items passed, 679 s
-    PASS  exceptions   3 of 3 items passed, 679 s
-    PASS  sdc          21 of 21 items passed, 679 s
-    PASS  gatesim      24 of 24 items passed, 829 s
-    PASS  rtl          6 of 6 items passed, 926 s
-    PASS  routing      5 of 5 items passed, 997 s
-    PASS  mutants      2 of 2 items passed, 999 s
-    PASS  drc          3 of 3 items passed, 1027 s
+    PASS  design       14 of 14 items passed, 90 s
+    PASS  bench        16 of 16 items passed, 98 s
+    PASS  coverage     3 of 3 items passed, 155 s
+    PASS  equiv        6 of 6 items passed, 237 s
+    PASS  crossings    6 of 6 items passed, 273 s
+    PASS  lvs          7 of 7 items passed, 303 s
+    PASS  electrical   13 of 13 items passed, 402 s
+    PASS  parasitics   3 of 3 items passed, 404 s
+    PASS  slack        42 of 42 items passed, 408 s
+    PASS  corners      11 of 11 items passed, 408 s
+    PASS  power        4 of 4 items passed, 439 s
+    PASS  clocks       16 of 16 items passed, 805 s
+    PASS  constrained  19 of 19 items passed, 805 s
+    PASS  exceptions   3 of 3 items passed, 805 s
+    PASS  sdc          21 of 21 items passed, 805 s
+    PASS  gatesim      24 of 24 items passed, 836 s
+    PASS  macros       19 of 19 items passed, 867 s
+    PASS  ir           2 of 2 items passed, 875 s
+    PASS  rtl          6 of 6 items passed, 1110 s
+    PASS  drc          3 of 3 items passed, 1158 s
+    PASS  routing      5 of 5 items passed, 1192 s
+    PASS  mutants      2 of 2 items passed, 1220 s
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS karoo_fde: 29 passed; not applicable: lock, frozen, antenna, levels, faults
 
 The ``record`` check held the figures to ``runs/signoff.csv``, which the
-sign-off run of ``make signoff`` in full pass 6 wrote. The release clone
-had no lock folder beside it, so ``lock`` was not applicable there.
-``signoff run --only lock`` in the working checkout at commit 6b54fec passed
-2 of 2 items.
+sign-off run of ``make signoff`` in full pass 6 wrote and that of full
+pass 7 wrote again unchanged. The release clone had no lock folder beside
+it, so ``lock`` was not applicable there. ``signoff run --only lock`` in
+the working checkout at commit 6b54fec passed 2 of 2 items.
 
 What the checks left out
 ========================
@@ -82,18 +87,15 @@ crossings    structure only, and the shift mode not searched
 Own checks
 ==========
 
-``make signoff`` of full pass 6 ran every own check on this database, and
-all passed but ``views-sdc-check``, which commit d23e1e7 answered with one
-plain SDC a mode and corner. That check passed on this database in a clone
-of d23e1e7 (run record "Full pass 6", Views and their checks).
+``make signoff`` of full pass 7 ran every own check on this database, and
+all passed.
 
 ====================== ======================================================
 check                  result
 ====================== ======================================================
 views-compare          PASS, 3,238 figures a corner, none optimistic
-views-sdc-check        PASS with files a corner (d23e1e7), every slack at
-                       0.000 ps; FAIL at eb5aa3b with one file a mode
-                       (1.107 ps)
+views-sdc-check        PASS, every slack of each mode and corner at 0.000 ps
+                       from the block's own constraints
 cells-check-final      PASS, 126,315 standard cells of 231 masters, SLVT 0.9%
 check-floorplan-final  PASS, core 238.896 by 149.31 um, 54.8% utilization
 clock-tree             PASS, ``clk`` 329.1 / 73.4 ps at SS and 245.9 / 69.2 ps
@@ -105,7 +107,9 @@ reset-x                PASS
 What is open
 ============
 
-No uninterrupted ``make signoff`` of commit 6b54fec itself has run. The
-flow has routed the same database three times (full passes 4, 5 and 6) and
-the views of full pass 6 are those committed, so we expect it to end
-SIGNOFF PASS, but that is an expectation, not a run.
+The release's ECO routed the whole block again after its incremental
+routing left two markers. Commit 1c20db0, after the release, routed every
+wide clock net with the changed nets instead. That ended clean on the same
+legalized database, but its sign-off missed setup by 2.6 ps and hold by
+1.4 ps, so commit 0f02d9a returned the flow to the release's script (run
+record "Full pass 7").

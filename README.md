@@ -18,25 +18,21 @@ database at 640 pixels for the die.
 
 ## Status
 
-Release 1.1 (commit 6b54fec) is **signed off**. Its release run,
-`signoff run signoff/karoo_fde.toml -j 8 --release`, ended SIGNOFF PASS
-with nothing open on the database of full pass 6 (run records "Full pass
-6" and "Release 1.1"), and every one of our own checks of that database
-passes. The table below gives its figures. Release 1.0 (commit 3ca2f6c)
-stays buildable as released.
+Release 1.1 (commit 6b54fec) is **signed off**. One uninterrupted
+`make signoff` from an empty `build/` in a fresh clone of that commit
+(full pass 7) ended SIGNOFF PASS with every one of our own checks passing,
+the views checks included, in 3 hours 51 minutes on fifteen threads. Its
+final layout is byte for byte that of full pass 6, on which the release
+run, `signoff run signoff/karoo_fde.toml -j 8 --release`, ended SIGNOFF
+PASS with nothing open (run records "Full pass 7", "Full pass 6" and
+"Release 1.1"). The table below gives its figures. Release 1.0 (commit
+3ca2f6c) stays buildable as released.
 
-Full pass 6 is one uninterrupted `make signoff` from an empty `build/` in
-a fresh clone of commit eb5aa3b on fifteen threads. It took 3 hours 36
-minutes: 1 hour 31 minutes of flow to GDS, 1 hour 19 minutes of ECO, 10
-minutes of views and 18 minutes of sign-off, with the own checks after
-them. Its sign-off passed 27 checks and failed `rebuilt` alone, because
-eb5aa3b still held release 1.0's three models. The plain SDC check failed
-too, since one file a mode cannot name one reference register that fits
-the mean clock arrival of all three corners (1.107 ps off at most). The
-release commit adds to eb5aa3b the views and sign-off figures of that
-build and one plain SDC a mode and corner, which match the block's own
-constraints to 0.000 ps on the same database. Nothing that the flow or the
-ECO reads changed.
+Full pass 7 took 1 hour 39 minutes of flow to GDS, 1 hour 22 minutes of
+ECO, 13 minutes of views and their checks, 19 minutes of sign-off and 17
+minutes of own checks. Full pass 6, the same `make signoff` at commit
+eb5aa3b one step before the views were committed, took 3 hours 36 minutes
+on the same machine.
 
 Release 1.1 brings
 
@@ -55,10 +51,12 @@ Release 1.1 brings
 - power and static drop taken at the slow corner, where the specification
   sets its targets.
 
-What stays open: no uninterrupted `make signoff` of the release commit
-itself has run, and the ECO's incremental routing still leaves two spacing
-markers between two wide clock nets, so the ECO routed the whole block
-again (47 minutes). The weaknesses below stay.
+What stays open: the ECO's incremental routing still leaves two spacing
+markers between two wide clock nets, so the ECO routes the whole block
+again (50 minutes in full pass 7). Routing every wide clock net with the
+changed nets clears them in 23 minutes, but that ECO missed sign-off by
+2.6 ps of setup and 1.4 ps of hold, so the flow does not use it yet (run
+record "Full pass 7"). The weaknesses below stay.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -180,15 +178,17 @@ minutes.
 - OpenSTA drops the kit ICG's only rising arc when `SE` is held at 1, so in
   the shift mode our clock check leaves the gates' test pins unknown to
   measure the arrivals. The flow leaves `scan_en` free for the same reason.
-- The ECO's routing keeps the first routing's wires, but on full passes 4,
-  5 and 6 it left two spacing markers between two wide clock nets that it
-  could not clear, and it then routes the whole block again in a new
-  session (47 minutes on fifteen threads in full pass 6, after 23 for the
-  first try). The rerouted net ends 32 and 68 nm from the kept net's vias
-  on the same track and column, and why the router leaves them there is
-  not found (run record "Full pass 6"). The fallback writes its wire-free
-  database over `5_4_eco_place.odb`, so a later `make eco-route` without
-  `make eco` routes the whole block too.
+- The ECO's routing keeps the first routing's wires, but on full passes 4
+  to 7 it left two spacing markers between two wide clock nets, one that
+  it routed again and one that it kept, and it then routes the whole block
+  again in a new session (50 minutes on fifteen threads in full pass 7,
+  after 24 for the first try). Routing all the wide clock nets together
+  with the changed nets cleared them, but moved the clock arrivals enough
+  that sign-off failed by 2.6 ps of setup and 1.4 ps of hold, since the
+  ECO's repair margins are taken before its routing (run record "Full pass
+  7"). The fallback writes its wire-free database over
+  `5_4_eco_place.odb`, so a later `make eco-route` without `make eco`
+  routes the whole block too.
   The check for cut wire ends that would stop the router with DRT-1231
   knows only each pin's preferred access point, since the database does
   not give the router's others, and looks only at the 0th iteration's
