@@ -90,11 +90,13 @@ freeze).
 
 ## Release
 
-Release 1.1 is commit 6b54fec. Its release run,
+Release 1.1 is commit 6b54fec, and one uninterrupted `make signoff` of
+that commit ends SIGNOFF PASS (full pass 7). Its release run,
 `signoff run signoff/karoo_fde.toml -j 8 --release`, ended SIGNOFF PASS
-with nothing open on full pass 6's database (run record "Release 1.1"),
-and the table above gives its figures, which equal those that the sign-off
-run of full pass 6's `make signoff` recorded in `runs/signoff.csv`. Its
+with nothing open on the databases of full passes 6 and 7, which are the
+same to the byte (run record "Release 1.1"), and the table above gives its
+figures, which equal those that both passes' `make signoff` recorded in
+`runs/signoff.csv`. Its
 views in `views/` are the LEF abstract and a late and an early timing
 model a corner, written by `make views` from that database; the
 integration notes say how the top reads them and give their comparison
