@@ -160,9 +160,9 @@ CI places without the timing- and routability-driven passes of global
 placement, which take 24 of its 25 minutes at this size; nothing that CI
 checks depends on them. `.ci/run` at commit 23da705 with the present script
 passed on fresh clones in 1,209 s on all 15 cores and in 1,355 s under
-`taskset -c 0-7` with an empty `HOME`, and at the release commit 6b54fec
-in 1,068 s on all 15 cores with an empty `HOME`, against an aim of 20
-minutes.
+`taskset -c 0-7` with an empty `HOME`, at the release commit 6b54fec
+in 1,068 s and at commit 3935a30 in 1,188 s, both on all 15 cores with an
+empty `HOME`, against an aim of 20 minutes.
 
 ## Known weaknesses
 
