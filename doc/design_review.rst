@@ -57,7 +57,8 @@ DR-12 serious  Cells and area counted 50,000 twice, so       Placed cells are bu
                utilization reaches 57% on the outline        plus about 6,000, and ``WORD_BITS`` is set
                                                              from the placed count
 DR-13 moderate Far ``smp_`` registers can sit 60 ps late in  Port registers on ungated leaves within      sign-off clock check (after
-               a tree that meets the 80 ps skew limit        25 ps of the mean arrival                    the clock tree)
+               a tree that meets the 80 ps skew limit        55.6 ps of the mean arrival, sign-off's      the clock tree)
+                                                             limit
 DR-14 moderate ``WORD_BITS`` of 12 needs a 48-bit 32-word    The range is 10 to 11 with the customer's    none needed (a sizing rule)
                register file that the kit lacks              macros
 ===== ======== ============================================ ============================================ ==============================

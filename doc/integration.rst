@@ -118,9 +118,9 @@ Insertion delay and skew
 The specification limits the insertion delay of ``clk`` to 350 ps and its
 skew to 80 ps at the slow corner, because the front end and the demapper
 share this clock without retiming. The registers on port paths hang on
-ungated leaves near the mean arrival, within 25 ps in the block plan and
-within 55.6 ps by sign-off's check, and this spread is the skew that the
-front end and the demapper see across the block's ports.
+ungated leaves within 55.6 ps of the mean arrival, sign-off's limit, and
+this spread is the skew that the front end and the demapper see across the
+block's ports.
 
 The timing models carry the clock's arrival at the block's registers as
 clock tree paths (rising edge), the earliest with the SDC's early derate and
@@ -497,7 +497,11 @@ The two may overlap in any way, so the top needs no order between them.
 coefficient beat can be taken in the first ``clk`` cycle after the core
 synchronizer releases, two ``clk`` edges after ``rst_n`` rises. After a core
 reset the block drops strobes until it has taken a configuration and a whole
-coefficient load has landed. The configuration transfer starts by itself at
+coefficient load has landed. The core may need the ring to answer its request
+before it can take a configuration, so ``ring_clk`` must run, and
+``ring_rst_n`` be high, after a core reset, or no packet starts. A top that
+stops the configuration clock once set-up is done can get a block that drops
+every packet after its next core reset. The configuration transfer starts by itself at
 the end of either reset. After a ring reset, ``pending`` stays high until that
 transfer has completed, and a ``ring_update`` in that window is lost. Datapath
 registers and macros are not reset, so a block in flight at a core reset is

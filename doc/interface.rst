@@ -56,8 +56,9 @@ Samples
 
 A pair is taken in every cycle with ``smp_valid`` high. Each 512-sample
 window is 256 pairs, the first carrying ``smp_block``, and the front end
-places that strobe on guard chip 32 of the block's guard. ``smp_mod`` and
-``smp_last`` are read with ``smp_block`` only.
+places that strobe on guard chip 32 of the block's guard. ``smp_block`` is
+read only with ``smp_valid`` high, and ``smp_mod`` and ``smp_last`` only with
+both.
 
 A packet starts at a strobe while no packet is open. Its blocks are counted
 as 256 pairs each from there, and the input stage never realigns inside a
@@ -71,24 +72,25 @@ case                                            outcome
 =============================================== =========================================================
 strobe at pair 0 of a block                     normal; ``smp_mod`` and ``smp_last`` taken
 strobe at any other pair of an open packet      pair kept as data of the current block, misalignment
-                                                flag set, ``smp_last`` still taken (the packet then
-                                                ends when the current block completes), ``smp_mod``
-                                                ignored
+                                                flag set, ``smp_last`` still taken (a 1 ends the packet
+                                                when the current block completes, and a 0 cancels no
+                                                earlier 1), ``smp_mod`` ignored
 pair without a strobe while no packet is open   ignored, no flag
 no strobe with pair 0 of a later block          block kept with the modulation of the previous block,
                                                 misalignment flag set
 ``smp_last`` with a strobe                      packet ends when that block completes, then the flush
-no pair for 128 cycles, packet open, pairs      block completed with zero pairs one a cycle, packet
-of the current block already taken              ends, time-out flag set, then the flush
-no pair for 128 cycles at a block boundary      packet ends without a new block, time-out flag set,
+no pair for 128 cycles, packet open, pairs      time-out flag set, block completed with zero pairs one
+of the current block already taken              a cycle, packet ends, then the flush
+no pair for 128 cycles at a block boundary      time-out flag set, packet ends without a new block,
                                                 then the flush
 pairs while completing a block or flushing      discarded; a strobe among them sets the dropped flag
 strobe while the coefficient set is invalid or  no packet starts, the pair is discarded and the dropped
 no configuration was taken since a core reset   flag is set; the next strobe is tried again
 =============================================== =========================================================
 
-The time-out fires in the 128th consecutive cycle without a pair, and the
-first zero pair of a completed block enters in the next cycle. Modulation
+The time-out fires in the 128th consecutive cycle without a pair and sets the
+time-out flag then. The first zero pair of a completed block enters in the
+next cycle. Modulation
 code 3 is decided as 16QAM with ``scale_qam16`` and is reported as 3 on
 ``symN_mod``.
 
@@ -129,7 +131,8 @@ case                                            outcome
 ``coef_first`` on a taken beat                  load restarts at bin 0; if a load was under way it is
                                                 discarded and the partial-load flag is set
 beat without ``coef_first``, no load under way  taken and ignored, partial-load flag set
-strobe on ``smp_block`` during a load           no packet starts (dropped flag), the load goes on
+strobe on ``smp_block`` during a load, up to    no packet starts (dropped flag), the load goes on
+and including the cycle of beat 259
 packet in flight                                ``coef_ready`` low, nothing taken
 core reset during a load                        ``coef_ready`` low from the first reset cycle, the set
                                                 is invalid until a whole new load
@@ -175,15 +178,28 @@ bits     field             reset     meaning
 41:34    ``scale_qam16``   8'd40     slicer scale A of 16QAM blocks
 57:42    ``guard``         16'h0000  guard chips 56 to 63, two bits each (chip 56 in 43:42); code c is
                                      the chip ``scale_bpsk * j^c``
-58       ``pending``       read      a configuration transfer is under way
-59       ``update_lost``   read      a ``ring_update`` came while a transfer was pending (sticky)
-60       ``misaligned``    read      a misplaced or missing strobe (sticky in ``clk``)
-61       ``timeout``       read      a packet ended by the time-out (sticky in ``clk``)
-62       ``partial_load``  read      a coefficient load was cut short or a stray beat came (sticky)
-63       ``dropped``       read      a strobe was discarded (sticky in ``clk``)
+58       ``pending``       0         a configuration transfer is under way
+59       ``update_lost``   0         a ``ring_update`` came while a transfer was pending (sticky,
+                                     cleared only by a ring reset)
+60       ``misaligned``    0         a misplaced or missing strobe (sticky in ``clk``)
+61       ``timeout``       0         a packet ended by the time-out (sticky in ``clk``)
+62       ``partial_load``  0         a coefficient load was cut short or a stray beat came (sticky)
+63       ``dropped``       0         a strobe was discarded (sticky in ``clk``)
 ======== ================= ========= ===================================================================
 
-Bits 63:58 shift like the others, but only capture gives them meaning.
+Bits 63:58 are read-only. They shift like the others, but only a capture
+gives them meaning.
+
+The reset values are not an operating configuration. Their scales fit a unit
+symbol at 128 transform-word units, and every guard chip is code 0. The
+transforms equalize a unit symbol to 96 units (the block plan, Word lengths),
+so with the reset scales every decision is 4/3 too large, the feedback
+cancels 4/3 of each tap's share and the 16QAM thresholds sit at 80 instead of
+60. For that operating point the scales are 96, 68 and 30 (96, 96/sqrt(2) and
+96/sqrt(10), rounded), and the guard field must be written with the guard's
+chips 56 to 63. The project's cases use 67 for ``scale_qpsk``, rounded down to
+an odd value so that the engines' products of scale and tap also exercise
+their lowest bit.
 
 Configuration transfer
 ----------------------
@@ -192,11 +208,13 @@ The ring holds its shadow configuration steady and toggles a request, which
 the core synchronizes. The core compares the synchronized request with its
 acknowledge. While they differ and no packet is in flight (``coef_ready``
 would be high), the core takes the shadow configuration into its own copy,
-clears its sticky flags and sets its acknowledge equal to the request. The
-ring synchronizes the acknowledge back, and ``pending`` is high while the
-request and the acknowledge seen by the ring differ, and during the three
-start-up cycles after a ring reset. While ``pending`` is
-high the ring ignores ``ring_update`` and sets ``update_lost``.
+clears its sticky flags, except one raised in that same cycle, and sets its
+acknowledge equal to the request. A transfer that meets a packet's first
+strobe lands before or after that packet, and a packet always runs with one
+configuration. The ring synchronizes the acknowledge back, and ``pending`` is
+high while the request and the acknowledge seen by the ring differ, and
+during the three start-up cycles after a ring reset. While ``pending`` is high
+the ring ignores ``ring_update`` and sets ``update_lost``.
 
 * The end of a ring reset starts a transfer of the reset values. The ring
   waits three ``ring_clk`` cycles for the acknowledge synchronizer to settle,
@@ -209,6 +227,30 @@ high the ring ignores ``ring_update`` and sets ``update_lost``.
 
 A transfer therefore ends with equal copies in both domains, whichever domain
 was reset alone.
+
+With no packet in flight the crossings take the cycles below. Where two
+figures are given, the later one allows for a synchronizer that resolves a
+cycle late.
+
+============================================= ============================================================
+from                                          to
+============================================= ============================================================
+the ``ring_clk`` edge that registers          the core's take, on the 5th or 6th ``clk`` edge after it
+``ring_update``
+the core's take                               the first capture that reads ``pending`` 0, on the 3rd or
+                                              4th ``ring_clk`` edge after the take
+the ``clk`` edge that registers a flag's      the flag set in the core, on the 2nd ``clk`` edge after it,
+cause at the pins                             or on the 1st for ``partial_load``
+the flag set in the core                      the first capture that shows it, on the 3rd or 4th
+                                              ``ring_clk`` edge after that
+============================================= ============================================================
+
+At the func clocks a take lands within 7 ns of its update, before the next
+``ring_clk`` edge, so a capture on the 3rd ``ring_clk`` edge after an update
+reads ``pending`` 0. A flag is set in the core within 2.3 ns of the edge that
+registers its cause, and every capture from the 4th ``ring_clk`` edge after
+that edge shows it. A synchronizer resolves late only when its input changes
+close to its clock edge, and both figures already allow for that.
 
 Resets
 ======
@@ -224,10 +266,13 @@ reset                     what it does alone
                           the coefficient set becomes invalid, the core's configuration returns to the
                           reset values and its sticky flags clear. After the reset the input stage drops
                           strobes until the core has taken a configuration and a whole coefficient load
-                          has landed. The ring is not disturbed.
+                          has landed. The core may need the ring to answer its request before it can take
+                          a configuration, so ``ring_clk`` must run, and ``ring_rst_n`` be high, after a
+                          core reset, or no packet starts. The ring is not disturbed.
 ``ring_rst_n`` (ring)     chain, shadow configuration and ``update_lost`` return to the reset values. The
-                          core is not disturbed. A packet in flight completes with the configuration that
-                          it started with, and the core takes the reset values once no packet is in flight.
+                          core is not disturbed. A packet in flight, or one that starts before the
+                          start-up transfer has landed, runs with the configuration that the core last
+                          took, whole. The core takes the reset values once no packet is in flight.
 ========================= ====================================================================================
 
 Minimum lengths. ``rst_n`` must be low for at least 64 ``clk`` cycles and at
