@@ -78,6 +78,27 @@ check-floorplan: cells
 	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	@grep -q '^PASS' $(FLOW_LOGS)/check_floorplan.log
 
+# The same check on the placed database with four faults in its chains. It
+# must name each fault and pass the five chains that were left whole.
+FLOORPLAN_NEGATIVE_LOG = $(FLOW_LOGS)/check_floorplan_negative.log
+FLOORPLAN_NEGATIVE_FAILS = 'chain 2 on clk: open after 99 flops' 'chain 4 on clk: ends on scan_out\[5\]' \
+  'chain 5 on clk: ends on scan_out\[4\]' 'chain 6 on clk: flop 50, .* on .ring_clk., not clk' \
+  'SE of 1 scan flops not on scan_en' '1 of [0-9]* scan inputs open' '^FAIL: '
+.PHONY: check-floorplan-negative
+check-floorplan-negative: cells
+	rm -f $(FLOORPLAN_NEGATIVE_LOG)
+	-$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/break_chains.tcl RUN_LOG_NAME_STEM=check_floorplan_negative > /dev/null 2>&1
+	@grep -E '^(fault|FAIL|ok +chain)' $(FLOORPLAN_NEGATIVE_LOG) || true
+	@missing=0; \
+	for line in $(FLOORPLAN_NEGATIVE_FAILS); do \
+	  grep -q -- "$$line" $(FLOORPLAN_NEGATIVE_LOG) || { echo "check_floorplan did not report: $$line"; missing=1; }; \
+	done; \
+	for n in 0 1 3 7 8; do \
+	  grep -q "^ok    chain $$n on" $(FLOORPLAN_NEGATIVE_LOG) || { echo "check_floorplan did not pass the whole chain $$n"; missing=1; }; \
+	done; \
+	if grep -q '^PASS' $(FLOORPLAN_NEGATIVE_LOG); then echo "check_floorplan passed the broken chains"; exit 1; fi; \
+	[ $$missing -eq 0 ] && echo "check_floorplan refused the broken chains, as it should"
+
 # picture of the placed design
 layout-image: cells
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=layout_image

@@ -4,7 +4,10 @@
 # on the database named by CHECK_ODB.
 
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : "$::env(RESULTS_DIR)/3_place.odb"}]
-read_db $odb_file
+# scripts/break_chains.tcl loads and damages the database before it sources us
+if {[ord::get_db_block] eq "NULL"} {
+    read_db $odb_file
+}
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
 set dbu [expr {double([$block getDbUnitsPerMicron])}]
@@ -390,8 +393,176 @@ if {[llength $others] || [llength $synchronizers] > 4} {
 } else {
     ok "$scan_flops scan flops, [llength $synchronizers] reset synchronizer flops out of the chains"
 }
-if {$open_enable} { fail "$open_enable scan flops with SE open" } else { ok "SE of every scan flop on scan_en" }
-puts "note  $open_input of $scan_flops scan inputs open (chains are stitched after placement)"
+if {$open_input} { fail "$open_input of $scan_flops scan inputs open" } else { ok "no scan input open" }
+
+# Buffers and inverters that the flow may put on scan and clock nets, with
+# their input and output pins
+proc repeater_pins {cell} {
+    if {[string match ICG* $cell]} { return {CLK GCLK 0} }
+    if {[regexp {^(BUF|HB)} $cell]} { return {A Y 0} }
+    if {[regexp {^(INV|CKINV)} $cell]} { return {A Y 1} }
+    return {}
+}
+
+# The port that drives a net through repeaters and clock gates, and whether
+# the path inverts. Results are kept by net, since thousands of pins share a
+# few nets.
+set sources [dict create]
+proc net_source {net} {
+    global sources
+    set key [$net getName]
+    if {[dict exists $sources $key]} { return [dict get $sources $key] }
+    set result {"" 0}
+    foreach bterm [$net getBTerms] {
+        if {[$bterm getIoType] eq "INPUT"} { set result [list [$bterm getName] 0] }
+    }
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] ne "OUTPUT"} continue
+        set inst [$iterm getInst]
+        set pins [repeater_pins [[$inst getMaster] getName]]
+        if {![llength $pins]} {
+            set result [list "[$inst getName] ([[$inst getMaster] getName])" 0]
+            break
+        }
+        set input [[$inst findITerm [lindex $pins 0]] getNet]
+        if {$input eq "NULL"} {
+            set result [list "open input of [$inst getName]" 0]
+            break
+        }
+        lassign [net_source $input] port inverted
+        set result [list $port [expr {$inverted ^ [lindex $pins 2]}]]
+    }
+    dict set sources $key $result
+    return $result
+}
+
+# SI pins and scan outputs that a net reaches through buffers and
+# inverters, each with the parity of the inverters on the way. A chain's
+# last flop may also drive a functional output, which does not count.
+proc scan_loads {net {inverted 0}} {
+    set loads {}
+    foreach bterm [$net getBTerms] {
+        if {[string match {scan_out\[*\]} [$bterm getName]]} { lappend loads [list port [$bterm getName] $bterm $inverted] }
+    }
+    foreach iterm [$net getITerms] {
+        set mterm [$iterm getMTerm]
+        if {[$mterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set cell [[$inst getMaster] getName]
+        if {[string match SDFH* $cell] && [$mterm getName] eq "SI"} {
+            lappend loads [list flop [$inst getName] $inst $inverted]
+            continue
+        }
+        set pins [repeater_pins $cell]
+        if {[llength $pins] && [lindex $pins 0] eq [$mterm getName] && ![string match ICG* $cell]} {
+            set output [[$inst findITerm [lindex $pins 1]] getNet]
+            if {$output ne "NULL"} { lappend loads {*}[scan_loads $output [expr {$inverted ^ [lindex $pins 2]}]] }
+        }
+    }
+    return $loads
+}
+
+# scan enable of every scan flop
+set enable_faults {}
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm SE] getNet]
+    if {$net eq "NULL"} continue
+    lassign [net_source $net] port inverted
+    if {$port ne "scan_en" || $inverted} {
+        lappend enable_faults "[$inst getName] from '$port'[expr {$inverted ? ", inverted" : ""}]"
+    }
+}
+if {$open_enable || [llength $enable_faults]} {
+    fail "SE of [expr {$open_enable + [llength $enable_faults]}] scan flops not on scan_en ($open_enable open): [lrange $enable_faults 0 2]"
+} else {
+    ok "SE of every scan flop on scan_en"
+}
+
+# chains: scan_in[n] to scan_out[n] through SI and QN, one clock each
+set chain_report $::env(REPORTS_DIR)/scan_chains.rpt
+set planned {}
+if {[catch {open $chain_report} channel]} {
+    fail "no chain report $chain_report"
+} else {
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^chain (\d+) clock (\S+) length (\d+) from scan_in\[\1\] to scan_out\[\1\]$} $line -> n clock length]} {
+            if {$clock ne [expr {$n < 8 ? "clk" : "ring_clk"}]} { fail "chain report puts chain $n on $clock" }
+            dict set planned $n $length
+        }
+    }
+    close $channel
+    if {[dict size $planned] != 9} { fail "chain report $chain_report gives [dict size $planned] of 9 chains" }
+}
+set visited [dict create]
+set lengths {}
+for {set n 0} {$n < 9} {incr n} {
+    set clock [expr {$n < 8 ? "clk" : "ring_clk"}]
+    set net [[$block findBTerm "scan_in\[$n\]"] getNet]
+    set length 0
+    set inversions 0
+    set fault ""
+    set end ""
+    while {$fault eq "" && $end eq ""} {
+        if {$net eq "NULL"} {
+            set fault "open after $length flops"
+            break
+        }
+        set loads [scan_loads $net]
+        if {[llength $loads] == 0} {
+            set fault "open after $length flops"
+        } elseif {[llength $loads] > 1} {
+            set fault "forks after $length flops into [lmap load [lrange $loads 0 2] {lindex $load 1}]"
+        } else {
+            lassign [lindex $loads 0] kind name object inverted
+            incr inversions $inverted
+            if {$kind eq "port"} {
+                set end $name
+            } elseif {[dict exists $visited $name]} {
+                set fault "reaches $name again, after $length flops"
+            } else {
+                dict set visited $name $n
+                incr length
+                set source [lindex [net_source [[$object findITerm CLK] getNet]] 0]
+                if {$source ne $clock} {
+                    set fault "flop $length, $name, on '$source', not $clock"
+                }
+                set net [[$object findITerm QN] getNet]
+            }
+        }
+    }
+    lappend lengths $length
+    if {$fault eq "" && $end ne "scan_out\[$n\]"} {
+        set fault "ends on $end after $length flops"
+    }
+    if {$fault eq "" && [dict exists $planned $n] && [dict get $planned $n] != $length} {
+        set fault "$length flops, the chain report gives [dict get $planned $n]"
+    }
+    if {$fault ne ""} {
+        fail "chain $n on $clock: $fault"
+    } else {
+        ok [format "chain %d on %-8s scan_in\[%d\] to scan_out\[%d\], %d flops%s" $n $clock $n $n $length \
+            [expr {($length + $inversions) % 2 ? ", inverts" : ""}]]
+    }
+}
+
+# every scan flop in a chain, the ring_clk flops in chain 8, and eight bands
+# of equal count
+set unchained 0
+set ring_flops 0
+foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {![dict exists $visited [$inst getName]]} { incr unchained }
+    if {[lindex [net_source [[$inst findITerm CLK] getNet]] 0] eq "ring_clk"} { incr ring_flops }
+}
+set core_lengths [lrange $lengths 0 7]
+set message "[dict size $visited] of $scan_flops scan flops in the chains, $ring_flops on ring_clk, chains 0 to 7 of [lsort -integer -unique $core_lengths] flops"
+if {$unchained || $ring_flops != [lindex $lengths 8] ||
+    [tcl::mathfunc::max {*}$core_lengths] - [tcl::mathfunc::min {*}$core_lengths] > 1} {
+    fail $message
+} else {
+    ok $message
+}
 
 if {$problems} {
     puts "FAIL: $problems problems in $odb_file"

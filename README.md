@@ -78,7 +78,7 @@ record "Full pass 7"). The weaknesses below stay.
 | data slew | Liberty's 320 ps | 281.4 ps at SS, 257.2 ps at FF | `signoff run` (electrical) |
 | port budgets | `smp_` 450, `sym` 500, `coef_` 560 ps, ring 4 ns | in the SDC from the mean arrival | `signoff run` (sdc, constrained) |
 | routing layers | signals M2 to M7, M8 and M9 for power | nothing above M7, no opens, shorts or router markers | `signoff run` (routing) |
-| scan | 8 chains on `clk`, 1 on `ring_clk` | 9 chains shift through the routed netlist | `make scan-shift-final` |
+| scan | 8 chains on `clk`, 1 on `ring_clk` | 9 chains shift through the routed netlist; in CI, the placed database's 9 chains run from `scan_in[n]` to `scan_out[n]` on one clock each | `make scan-shift-final`; `make check-floorplan` |
 | power | none given | 55.7 mW at SS on the workload, 37.4 mW of it the macros (an estimate on typical-only macro models) | `signoff run` (power) |
 | static IR drop | at most 3% a rail | 1.07% (6.75 mV) at SS | `signoff run` (ir) |
 | DRC | clean | no marker beyond the 17 rules that stock blocks break too | `signoff run` (drc) |
@@ -143,13 +143,14 @@ clock and data undriven.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: missing packages, model, cases, sign-off's lock, design, bench, coverage and mutants checks (in the background on half the cores that the script may use), four-state reset, ring bench, cell list, flow through placement (on the other half), early sign-off, floorplan check, the clock check's refusal of an untreed database |
+| `bash .ci/run` | the test command: missing packages, model, cases, sign-off's lock, design, bench, coverage and mutants checks (in the background on half the cores that the script may use), four-state reset, ring bench, cell list, flow through placement (on the other half), early sign-off, the floorplan and chain check and its refusal of broken chains, the clock check's refusal of an untreed database |
 | `make bench` | `signoff run --only lock,design,bench` on the RTL |
 | `make ring-bench` | the ring alone, with the shadow changed between the core's two samples |
 | `make cases` | rebuilds `tests/cases` from the model |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the flow up to each stage, in `build/flow`, fifteen threads on the cores that make may use; `finish` writes the GDS |
 | `make ir-place` | the flow's static IR-drop analysis on the placed database, with the macros' design currents |
-| `make check-floorplan`, `cells-check-place`, `scan-shift` | the project's own checks of the placed design |
+| `make check-floorplan`, `cells-check-place`, `scan-shift` | the project's own checks of the placed design; `check-floorplan` also traces the nine scan chains from `scan_in` to `scan_out` and checks each flop's clock and scan enable |
+| `make check-floorplan-negative` | the floorplan and chain check on the placed database with one chain cut, two chains' ends swapped, a `ring_clk` flop in a core chain and one scan enable off `scan_en`, which must name each fault and pass the chains left whole |
 | `make eco` | the scripted ECO on the routed database, as the flow variant `eco`: repair and legalization, then `make eco-route`, which routes the changed nets and keeps every other wire, and routes the whole block again in a next attempt when markers outlast 10 iterations |
 | `make views` | the LEF abstract, the late and early timing models a corner a session, the plain SDC of each mode and corner, the approved-list report and the hand-off copies, from the final database; the abstract and models go to `views/` |
 | `make views-compare`, `views-sdc-check` | the models against flat timing and the plain SDCs against the block's own, each failing on a figure off by more than 1 ps; the `-negative` targets show each failing on a bad input |
