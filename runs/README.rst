@@ -30,6 +30,7 @@ full-6     eb5aa3b   route  -6.7     -0.019    -18.5     none       0      15,29
 full-6-eco eb5aa3b   eco    +7.4     0.00      +2.7      none       0      15,352   full-6.rst
 full-7-eco 6b54fec   eco    +7.4     0.00      +2.7      none       0      15,352   full-7.rst
 eco-wide   1c20db0   eco    -2.6     -0.003    -1.4      none       0      15,352   full-7.rst
+ci-chains  10e9ff1   cts    n/r      n/r       n/r       n/a        n/a    n/r      ci-chains.rst
 ========== ========= ====== ======== ========= ========= ========== ====== ======== ==========
 
 Up to trial 5, hold is the fast corner's total (TNS) before the tree, in ps,
@@ -52,4 +53,6 @@ too, and its full-6-eco row is release 1.1 (release-1.1.rst).
 Full pass 7 is ``make signoff`` of the release commit, whose flow and ECO
 DEFs are byte for byte full pass 6's, so its row repeats full-6-eco. The
 eco-wide row is the ECO with every wide clock net routed again, on full
-pass 7's routed database.
+pass 7's routed database. The ci-chains row is CI's placement and a tree
+built on it, which served only to try the chain check, so no timing was
+read.

@@ -163,7 +163,12 @@ checks depends on them. `.ci/run` at commit 23da705 with the present script
 passed on fresh clones in 1,209 s on all 15 cores and in 1,355 s under
 `taskset -c 0-7` with an empty `HOME`, at the release commit 6b54fec
 in 1,068 s and at commit 3935a30 in 1,188 s, both on all 15 cores with an
-empty `HOME`, against an aim of 20 minutes.
+empty `HOME`, against an aim of 20 minutes. At commit af7cd9c, on a slower
+machine (Xeon at 2.0 GHz, where synthesis took 9 minutes 16 seconds in
+place of about 4), it passed 14 of 14 in 2,199 s with an empty `HOME` and
+no other environment, 1,736 s of it in the flow; the chain check and its
+negative case add about 75 s (run record "Chain check on the placed
+database").
 
 ## Known weaknesses
 
@@ -217,5 +222,9 @@ empty `HOME`, against an aim of 20 minutes.
   parent and brings its neighbours earlier, so on full pass 4 its first
   round raised the skew and was undone; shifting whole gate domains at
   their root buffers is the better handle, and is not written yet.
+- The chain section of the floorplan check has run on CI's placed
+  database and on a tree database built from it, but not yet on a routed
+  layout, so `check-floorplan-final` with it is untried (run record "Chain
+  check on the placed database").
 - Clock gate cloning was tried and left out of the flow (run record "Clock
   tree trials on full pass 1's placement").
