@@ -4,7 +4,7 @@ Karoo-FDE interface
 
 This is what is seen at the ports and the ring registers of ``karoo_fde``.
 Every figure that a testbench needs is given here once. The arithmetic behind
-the soft symbols is in the block plan (``doc/plan.rst``).
+the soft symbols is in the block plan.
 
 Ports
 =====

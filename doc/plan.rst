@@ -12,9 +12,8 @@ postcursor taps and streams one soft symbol per cycle to the demapper.
 The block is one flat hardened level, ``karoo_fde``, built on ASAP7 at
 900 MHz (1.111 ns) with the approved cell list. The baseband top places two
 copies. This document is the specification. The ports, the register ring and
-the behaviour seen at them are in the interface specification
-(``doc/interface.rst``), and the findings of the plan's review are in
-``doc/design_review.rst``.
+the behaviour seen at them are in the interface specification, and the
+findings of the plan's review are in "Plan review findings".
 
 Data flow
 =========
