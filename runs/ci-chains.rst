@@ -89,10 +89,30 @@ over its aim of 20 minutes.
     --- clock-tree-negative: pass (83 s)
     14 passed, 0 failed
 
+Routed database
+===============
+
+``make finish`` in a fresh clone of commit 5912273 (same flow inputs) on
+15 threads took from 13:13 to 17:01 UTC on this machine, with detailed
+routing 2 hours 10 minutes and down to 0 violations. The check on its
+``5_2_route.odb`` passed every chain line and failed only on 5,438 supply
+pins that the flow connects at the fill step. On its ``6_final.odb`` it
+passed whole:
+
+::
+
+    ok    14987 scan flops, 4 reset synchronizer flops out of the chains
+    ok    no scan input open
+    ok    SE of every scan flop on scan_en
+    ok    chain 0 on clk      scan_in[0] to scan_out[0], 1855 flops, inverts
+    ...
+    ok    chain 8 on ring_clk scan_in[8] to scan_out[8], 140 flops
+    ok    14987 of 14987 scan flops in the chains, 140 on ring_clk, chains 0 to 7 of 1855 1856 flops
+    PASS: floorplan and scan targets hold in .../base/6_final.odb
+
 Not run
 =======
 
-No routed database exists on this machine, so ``check-floorplan-final``
-with the chain section has not run on a routed layout. The tree database
-above carries the hold buffers and clock tree that the routed one adds
-to the chains. The scan shift simulation of ``make signoff`` was not run.
+The ECO did not run on that database, so ``check-floorplan-final``, which
+reads the ECO's result, has not run with the chain section. Neither the
+scan shift simulation nor sign-off ran.

@@ -223,8 +223,8 @@ database").
   round raised the skew and was undone; shifting whole gate domains at
   their root buffers is the better handle, and is not written yet.
 - The chain section of the floorplan check has run on CI's placed
-  database and on a tree database built from it, but not yet on a routed
-  layout, so `check-floorplan-final` with it is untried (run record "Chain
-  check on the placed database").
+  database and on the flow's routed and final databases of commit
+  5912273, but not on an ECO's result, so `check-floorplan-final` with it
+  is untried (run record "Chain check on the placed database").
 - Clock gate cloning was tried and left out of the flow (run record "Clock
   tree trials on full pass 1's placement").
